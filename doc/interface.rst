@@ -487,6 +487,7 @@ Camera N has its registers at 0x100 + 0x40 N.
      - [15:0] shadows that took no slot, saturating
 
 Counters are cleared only by ``rst_n``.
+A staged register reads back its staged value, whether or not it has been applied.
 
 Settings and apply
 ~~~~~~~~~~~~~~~~~~
