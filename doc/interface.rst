@@ -125,12 +125,12 @@ Ports
      - in
      - 9
      -
-     - scan chain inputs, eight on ``clk`` and one on ``pclk``
+     - scan chain inputs, bits [7:0] on ``clk`` and bit 8 on ``pclk``
    * - ``scan_out``
      - out
      - 9
      -
-     - scan chain outputs, low in the RTL
+     - scan chain outputs, bits [7:0] on ``clk`` and bit 8 on ``pclk``, low in the RTL
 
 Every output is driven straight from a register.
 In functional operation ``test_mode`` and ``scan_en`` are held low.
@@ -192,7 +192,7 @@ At the first beat of a line the lane decides whether the line is processed.
   A line is in flight from its first beat until its record has been queued or dropped at the record output.
   A dropped line is counted in ``LINES_DROPPED`` and flagged in that camera's next queued record.
 
-In normal operation a line's record leaves about 45 cycles after its last beat, so no line is dropped.
+In normal operation a line's record is built about 30 cycles after its last beat, so no line is dropped.
 The limit only acts when a receiver sends many short lines, and it keeps such a camera from filling the shared queues.
 
 Processing
@@ -343,9 +343,11 @@ A record is never interleaved with another.
 
 The header marker 0xA5 never occurs in the top byte of a slot beat, so software can find the next record start after a cut record.
 
-Ahead of the output is a record queue of 3 * (1 + ``STRANDS``) [15] beats and a two-entry output buffer.
+Ahead of the output is a record queue of four whole records, 4 * (1 + ``STRANDS``) [20] beats, and a two-entry output buffer.
 When the tracking unit finishes a line, its record is queued if the record queue has room for the whole record, and is otherwise dropped whole, counted in ``RECORDS_DROPPED`` and flagged in that camera's next queued record.
-With ``rec_tready`` held high no record is ever dropped, even when all three cameras end a line in the same cycle and one camera sends a short line in every cycle.
+With ``rec_tready`` held high no record is ever dropped, even when all three cameras end a line in the same cycle while one camera sends a short line in every cycle.
+The queue holds four records because such a camera can have two records built within two cycles, just when the other two cameras end their lines.
+When two or three cameras send short lines at once, records can be dropped, and each drop is counted and flagged.
 ``rec_tvalid``, ``rec_tdata`` and ``rec_tlast`` hold while ``rec_tvalid`` is high and ``rec_tready`` is low.
 
 Latency
@@ -377,7 +379,7 @@ Bits [1:0] of the address are ignored, and bits not listed read as 0 and are ign
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x000F1004
+     - 0x00141004
      - [3:0] ``STRANDS``, [15:8] ``EDGES_PER_LINE``, [23:16] record queue depth in beats
    * - 0x008
      - ``STATUS``

@@ -74,7 +74,7 @@ def edges_per_line(strands=STRANDS):
 
 
 def record_queue_beats(strands=STRANDS):
-    return 3 * (1 + strands)
+    return 4 * (1 + strands)
 
 
 def to_signed(value, bits):

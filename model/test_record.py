@@ -76,7 +76,7 @@ def test_register_reset_values():
     values = register_reset_values(4)
 
     assert values[0x000] == 0x4B454447
-    assert values[0x004] == 0x000F1004
+    assert values[0x004] == 0x00141004
     assert values[0x008] == 0x00000007
     assert values[0x010] == 0 and values[0x014] == 0
     assert 0x018 not in values and 0x01C not in values
@@ -87,8 +87,8 @@ def test_register_reset_values():
 
 
 def test_params_follow_the_strand_count():
-    assert register_reset_values(2)[0x004] == 0x00090802
-    assert register_reset_values(6)[0x004] == 0x00151806
+    assert register_reset_values(2)[0x004] == 0x000C0802
+    assert register_reset_values(6)[0x004] == 0x001C1806
     assert register_reset_values()[0x004] & 0xF == STRANDS
 
 

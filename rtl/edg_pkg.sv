@@ -5,7 +5,8 @@ package edg_pkg;
   localparam int STRANDS = 4;
   localparam int EDGES_PER_LINE = 4 * STRANDS;
   localparam int RECORD_BEATS = 1 + STRANDS;
-  localparam int RECORD_QUEUE_BEATS = 3 * RECORD_BEATS;
+  localparam int RECORD_QUEUE_RECORDS = 4;
+  localparam int RECORD_QUEUE_BEATS = RECORD_QUEUE_RECORDS * RECORD_BEATS;
 
   localparam int LANES = 3;
   localparam int LINE_BEATS = 2048;

@@ -1,0 +1,684 @@
+Kutno-EDG design plan
+=====================
+
+Kutno-EDG is the shadow-edge gauge block of the diameter-gauge SoC.
+Three backlit line-scan cameras look at a cable or tube from different angles, and the block turns each camera line into one record with the width and centre of every strand's shadow.
+It takes two 12-bit pixels per clock from each camera, corrects them against a flat-field table, finds the shadow edges to 1/64 pixel, maps them to 0.1 um through a cubic calibration per camera, tracks up to ``STRANDS`` shadows per camera from line to line and sends the records to the SoC's DMA on a 64-bit AXI4-Stream.
+
+The block is one flat level, ``kutno_edg``, in IHP SG13G2 at 120 MHz, with about 31,000 placed cells and six 512x64 SRAMs.
+We keep it flat because at this size one level fits the flow, and a single level needs no split of the port and IR-drop budgets.
+The three lanes are regions of one floorplan rather than hardened copies.
+
+The ports, registers and processing rules are specified in *Kutno-EDG interface*, and this plan describes how the block implements them.
+Where the two differ, the interface specification applies.
+``STRANDS`` is set in the package ``edg_pkg`` (4 now, 2 to 6 accepted) and sizes the tracking state, ``EDGES_PER_LINE = 4 * STRANDS`` and the record length of ``1 + STRANDS`` beats.
+Figures below are for ``STRANDS = 4`` unless a range is given.
+
+Data flow
+---------
+
+Each camera has its own lane, ``g_lane[N].u_lane``.
+A lane is two pixels wide from the camera port to the peak stage and one edge wide after it.
+
+The camera interface accepts a beat in every cycle, counts beats and checks ``camN_last``.
+It runs on the free clock, so a lane that is switched off still sees every line boundary.
+At the first beat of a line it decides whether the line is processed, ignored or dropped, gives a processed line its number and tags it with the camera's current settings bank.
+The line's facts (number, edge count, error and drop flags) wait in a two-entry queue in the camera interface until the tracking unit builds the record.
+
+The correction (one unit per tap) reads word j / 4 of its tap's table when beat j with j mod 4 = 0 arrives.
+The pixel waits three stages for the word register, so no read ahead of the line is needed and a short line leaves the next line's reads aligned.
+The next three stages select the pixel's field and subtract the offset, form two half products of the gain, and add them with rounding and clamping.
+
+The gradient keeps the corrected pixels of the two previous beats, which covers the five-tap window of both pixels of a beat.
+It takes the four pixel differences, adds them, and joins the pair with the previous beat's pair into the four-value window that the peak stage reads.
+A window never reaches into another line, so the first two and last two pixels of a line have no gradient.
+
+The peak stage compares each gradient with the line's threshold and with its neighbours.
+One beat can give two edges, and a noisy stretch can give two in every beat, so the candidate queue takes up to two edges per cycle and gives one.
+Only the first ``EDGES_PER_LINE`` edges of a line are passed on, each with the three gradient values around its peak, and the rest are only counted.
+
+The fit forms num = c - a and den = 2b - a - c, then divides with a radix-4 restoring divider and forms the position x = 64 n + q.
+Since b is a strict maximum, the magnitude of num never exceeds den, so the quotient is at most 32 and three radix-4 steps give all six quotient bits.
+Fitted edges wait in the lane's edge queue for the shared calibration.
+After a line's last edge the lane sends a line-end token down the same path.
+Every processed line sends exactly one token, a line error too.
+
+The calibration (``u_cal``) is shared by the three lanes.
+A round-robin arbiter takes one item per cycle from the three edge queues and centres its position (u = x - 131072) in the same stage.
+Three Horner steps follow.
+Each is split over two stages because an 18-bit multiply with its add does not fit one period.
+The first stage forms and compresses the partial products, and the second does the final add, the rounding, the coefficient add and the saturation.
+
+The tracking unit (``u_track``) takes one item per cycle and never stalls.
+It pairs a falling and a rising edge into a shadow, and matches each shadow with the camera's tracks from the previous line.
+At the token it frees the slots of lost tracks, places the new shadows and builds the whole record in one cycle.
+The record output (``u_rec``) queues whole records and sends them beat by beat through a two-entry output buffer.
+
+The token follows a line's last edge through every unit in order.
+Each camera's items therefore stay in line order, and a record is built only when its line is complete.
+Items of different cameras interleave freely in the shared units.
+
+Number formats
+--------------
+
+The rules that produce these values are given in the interface specification (section Processing).
+The internal widths below follow from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Range or unit
+   * - pixel p, corrected pixel c
+     - unsigned 12 bits
+     - 0 to 4095
+   * - gain G, offset D
+     - U1.9 (10 bits), U6
+     - table field bits [15:6] and [5:0]
+   * - p - D
+     - signed 13 bits
+     - -63 to 4095
+   * - (p - D) G
+     - signed 23 bits
+     - -64,449 to 4,189,185
+   * - gradient g
+     - signed 16 bits
+     - -12,285 to 12,285
+   * - threshold T
+     - unsigned 15 bits
+     -
+   * - \|num\|, den
+     - unsigned 16 bits each
+     - den from 1 to 49,140
+   * - fit dividend 64 \|num\| + den
+     - unsigned 21 bits
+     - at most 1,621,620
+   * - q
+     - signed 7 bits
+     - -32 to 32, in 1/64 pixel
+   * - position x
+     - unsigned 18 bits
+     - 1/64 pixel
+   * - u, c0 to c3, a(k), y
+     - signed 18 bits
+     - y in 0.1 um, about 13.1 mm each side of pixel 2048
+   * - width w
+     - signed 19 bits
+     - 0.1 um
+   * - centre m, GATE
+     - signed 18 bits, unsigned 18 bits
+     - 0.1 um
+   * - line number
+     - unsigned 16 bits
+     - wraps
+
+The coefficients are scaled so that each one is its term's contribution at the end of the line.
+With t = u / 2^17, which runs from -1 at pixel 0 to just under 1 at the far end, y is c3 t^3 + c2 t^2 + c1 t + c0 up to the rounding and saturation of each step.
+For example, c1 = 65536 and c0 = 1000 with the others 0 give y = 1000 + floor((u + 1) / 2), which is 0.05 um per 1/64 pixel or 3.2 um per pixel.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``kutno_edg``
+     - top
+     - lanes, shared units, reset synchronizers (``u_core_reset``, ``u_apb_reset``, ``u_core_state_pclk``)
+   * - ``edg_lane``
+     - ``g_lane[0..2].u_lane``
+     - camera interface, two corrections, gradient, peak, candidate queue, fit, edge queue, datapath clock gate
+   * - ``edg_camif``
+     - ``u_camif`` in each lane
+     - ready, beat count, line check, line numbers, in-flight count, line facts
+   * - ``edg_ffc``
+     - ``g_tap[0..1].u_ffc`` in each lane
+     - table read, correction, one ``sram_512x64`` (``u_table``)
+   * - ``edg_grad``, ``edg_peak``
+     - ``u_grad``, ``u_peak`` in each lane
+     - gradient, edge detection and edge count
+   * - ``edg_cand_queue``, ``edg_fit``, ``edg_edge_queue``
+     - ``u_cand_queue``, ``u_fit``, ``u_edge_queue`` in each lane
+     - candidate queue, sub-pixel fit, edge queue
+   * - ``edg_cal``, ``edg_cal_product``
+     - ``u_cal``, one product per Horner step
+     - arbiter, centring, three two-stage Horner steps
+   * - ``edg_track``
+     - ``u_track``
+     - pairing, matching, slot allocation, record assembly
+   * - ``edg_rec``
+     - ``u_rec``
+     - record queue, output buffer
+   * - ``edg_apb``
+     - ``u_apb``
+     - APB slave on ``pclk`` and its half of the crossing
+   * - ``edg_regs``, ``edg_regs_camera``, ``edg_regs_counter``
+     - ``u_regs``, one camera block per camera
+     - register file on ``clk``, staged sets, active banks, counters, table access
+   * - ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - wrappers
+     - kit SRAM, sg13g2_slgcp_1, two-stage synchronizer, reset synchronizer
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - lanes, calibration, tracking, record output, register file
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB slave and its half of the crossing
+
+The two clocks are asynchronous.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain, and a third ``reset_sync`` lets the APB side see the core's reset.
+Every register has an asynchronous reset, except the held bundles of the crossing described below.
+The effect of each reset and its minimum length are given in the interface specification (section Clocks and resets).
+
+Sign-off knows two modes.
+In ``func``, ``test_mode`` and ``scan_en`` are low.
+In ``shift`` both are high and both clocks run at 25 MHz from the tester.
+Shift changes three things:
+
+* ``test_mode`` bypasses the reset synchronizers, so the reset pins reach every register directly and the tester controls them.
+* ``scan_en`` holds every clock gate open through its test enable, so every flip-flop shifts.
+* ``scan_en`` masks the enable of every SRAM inside ``sram_512x64``, so shifting never reads or writes a table.
+
+The crossing
+------------
+
+An APB transfer reaches the core through one four-phase handshake.
+``u_apb`` holds the address, direction and write data in bundle registers, then raises the request.
+``u_regs`` synchronizes the request, loads the bundle, performs the access, holds the read data and error, and raises the acknowledge.
+``u_apb`` synchronizes the acknowledge, ends the transfer with ``apb_pready`` and drops the request, and it takes no new transfer until the acknowledge has fallen.
+A transfer takes about 8 ``pclk`` cycles.
+
+Only the request, the acknowledge and the resets pass through synchronizers.
+The bundles are read only while their synchronized control is high, so they are stable when read.
+The bundle registers have no reset.
+A reset of one side therefore never changes a bundle that the other side is about to read, and a transfer that the core acknowledged before ``rst_n`` fell still returns its data.
+The paths between the clocks are bounded to 8 ns, less than one period of either clock, so a bundle has settled before its synchronized control can be seen at least one receiving period later.
+
+Settings banks
+--------------
+
+Each camera has a staged set (``ENABLE``, ``THRESHOLD``, ``GATE`` and ``C0`` to ``C3``) written over APB, two active banks of threshold, gate and coefficients, a current-bank bit and the active enable.
+Writing 1 to ``APPLY`` makes the staged set pending.
+The set is applied in the first cycle in which the camera has no line in flight, or at the first beat of a line while fewer than two of its lines are in flight.
+Applying copies the staged values into the bank that is not current, makes that bank current and loads the active enable.
+
+A line takes the current bank at its first beat, including a bank applied at that beat, and carries the bank bit with every pixel, edge and token.
+The peak stage reads the threshold, every Horner step reads its coefficient and the tracking unit reads the gate, each from the line's own bank.
+A line therefore never mixes two sets, even though the next line's first edges follow a token through the calibration by only a few cycles.
+Two banks are enough because at most two lines are in flight.
+With one line in flight the other bank is free, and with two in flight no apply is made.
+
+The enable is decided at line starts.
+A newly active enable of 1 starts processing at the next line start, and a newly active enable of 0 lets the lines in flight finish with their records.
+A camera with nothing in flight applies at once.
+A set applied to a disabled lane is therefore in force for its first line, and a camera that stopped between lines can still be disabled and its tables loaded.
+A staged write while the camera's apply is pending ends with ``apb_pslverr``, so software always knows which set a write belongs to.
+
+For example, camera 1 runs on bank 0 and is half way through line 200 when software writes a new threshold and coefficients and then 1 to ``APPLY``.
+The set stays pending until the first beat of line 201, where the staged values go into bank 1 and line 201 carries bank 1.
+Line 200's last edges and token are still in the calibration with bank 0 when line 201's first edges enter it, and each item is calibrated with its own line's coefficients.
+
+Lines in flight and queue sizes
+-------------------------------
+
+A line is in flight from its first beat until its record has been queued or dropped at the record output.
+A line that starts while two lines of its camera are in flight is dropped whole at its first beat.
+It still takes a line number, is counted in ``LINES_DROPPED`` and is flagged in the camera's next queued record.
+
+With full lines this never happens.
+A record is queued about 30 cycles after its line's last beat (see Latency), while the line after next starts at least 2,048 beats later.
+The limit acts only on a receiver that sends many short lines, for example one that holds ``camN_last`` high so that every beat is a line of two pixels.
+Such a camera then has at most two lines in the shared units at a time.
+
+The limit sizes the lane's queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - At ``STRANDS = 4``
+     - Sized for
+   * - candidate queue, per lane
+     - at least ``EDGES_PER_LINE + 2``
+     - 18
+     - the kept edges of a line that ends in a burst of two edges a beat, followed by a line that starts with one
+   * - edge queue, per lane
+     - ``2 * (EDGES_PER_LINE + 1)``
+     - 34
+     - every edge and token of two lines in flight, so it never fills and the fit never waits
+   * - record queue, shared
+     - three whole records, ``3 * (1 + STRANDS)`` beats
+     - 15 beats
+     - one record from each camera when all three end a line in the same cycle
+
+Latency
+-------
+
+The specification bounds the time from a line's last beat accepted to its header on ``rec_tdata`` at 48 ``clk`` cycles, when no other camera's edges are queued ahead.
+The chain to the first header is 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last beat is accepted
+     - Cycles
+     - Total
+   * - input register and table read
+     - 3
+     - 3
+   * - correction (subtract, half products, add with rounding and clamping)
+     - 3
+     - 6
+   * - gradient
+     - 3
+     - 9
+   * - peak
+     - 2
+     - 11
+   * - candidate queue
+     - 1
+     - 12
+   * - fit (two preparing stages, three divider steps, position)
+     - 6
+     - 18
+   * - edge queue, arbiter and centring
+     - 2
+     - 20
+   * - calibration (three two-stage steps and the output register)
+     - 7
+     - 27
+   * - tracking (pair, match, record at the token)
+     - 3
+     - 30
+   * - record queue and output register
+     - 2
+     - 32
+
+The worst case with no edge contention is three cameras that end a line in the same cycle.
+Their tokens leave the arbiter within a few cycles, and records are never interleaved, so the third header waits until two whole records of ``1 + STRANDS`` beats have left.
+It comes at 32 + 2 (1 + STRANDS) = 34 + 2 STRANDS cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STRANDS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - third header, cycles
+     - 38
+     - 40
+     - 42
+     - 44
+     - 46
+
+Every accepted value meets 48.
+At ``STRANDS = 6`` the margin is two cycles, so the chain to the first header must stay at 32 cycles and no stage may be added to it.
+These figures come from the stage counts and are not yet measured.
+The testbench's latency run measures them and prints ``FIGURE latency_cycles``.
+
+Throughput
+----------
+
+Every lane accepts a beat in every cycle and every stage up to the peak takes one beat per cycle, so the three lanes take 6 pixels per cycle with back-to-back lines and no blanking.
+Beyond the peak the load is small.
+A line sends at most ``EDGES_PER_LINE + 1`` items (17) in 2,048 cycles, so the calibration sees at most 51 items in that time, and the record stream at most 15 beats.
+The queues above absorb the bursts.
+When the DMA holds ``rec_tready`` low, records are dropped whole at the record queue and counted, and the cameras are never stalled.
+The workload run of the testbench measures the rate (``FIGURE pixels_per_cycle``, 6.0 at full rate).
+
+Memories
+--------
+
+The six tables are RM_IHPSG13_1P_512x64_c2_bm_bist macros (784.48 x 191.34 um), two per lane, one per tap.
+Each sits behind ``sram_512x64``, which ties off the BIST port, writes all 64 bits, holds ``A_DLY`` high and masks the enable with ``scan_en``.
+In R0 every signal pin is on Metal2 along the south edge, and Metal1 to Metal4 are blocked over the whole macro.
+
+Clock to ``A_DOUT`` is 6.42 ns at the slow corner at light load.
+``A_DOUT`` therefore goes straight into a 64-bit word register placed under the pins, and the field select starts in the next stage.
+That leaves 8.333 - 6.42 - 0.25 = 1.66 ns for the wire from the pins and the register's setup, helped by the slightly early SRAM clock (see Clock tree and gating).
+The 64 word-register flip-flops take 1,167 um in one row, more than the macro's width, so they sit in two rows of 32 (584 um each) under the pins.
+
+The address and data pins need up to 1.05 ns of hold at the slow corner.
+They are driven straight from registers placed by the pins, so hold repair can pad these short paths.
+
+The pipeline reads one word every fourth beat.
+Software reaches a table only while the lane is off and idle (interface specification, section Table access), so one SRAM never serves both in a cycle.
+For a software read the word register holds the result from the fourth cycle after the request.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle with its long side east-west.
+The starting utilization of 52% is the cell area plus the SRAM area over the core less the keep-out, since the block cannot use the keep-out.
+The keep-out is a square at the north-east corner of the outline with a side of a fifth of the outline's height.
+The core is the outline less margins of 24 sites (11.52 um) on the east and west and three rows (11.34 um) on the north and south, which keep the cells clear of the pins.
+With an outline of 1.6 H by H and margins mx and my, the usable area is
+
+  (1.6 H - 2 mx) (H - 2 my) - (H / 5 - mx) (H / 5 - my) = 1.56 H^2 - (1.8 mx + 3 my) H + 3 mx my.
+
+The cell area is an estimate until the first synthesis, and every figure in this section rests on it.
+The floorplan script solves the same equation with the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - SRAMs, 6 x 784.48 x 191.34 um
+     - 0.9006 mm^2
+   * - cells, estimated (31,000 cells at about 24 um^2)
+     - 0.75 mm^2
+   * - total
+     - 1.651 mm^2
+   * - core less keep-out at 52%
+     - 3.174 mm^2
+   * - outline height H from the equation above
+     - 1,444 um
+   * - core height, 376 rows of 3.78 um
+     - 1,421 um
+   * - outline and core width
+     - 2,310 um and 2,287 um
+   * - keep-out, H / 5 grown to the site and row grid
+     - 289 x 291 um
+   * - utilization over the whole core
+     - 50.8%
+
+Our floorplan check binds the 52% over the core less the keep-out.
+Sign-off's utilisation_pct counts the whole core and is reported beside it, about 1.2 points lower at this outline.
+
+Lane bands
+~~~~~~~~~~
+
+Three lane bands, each a third of the core height (474 um), are stacked from lane 0 in the north to lane 2 in the south.
+Each band has its SRAM row on top and its strip below, and lane 0's row is flush with the north edge of the core.
+A macro is 191.34 um tall, so each strip is about 281 um (285 um for lane 0).
+One row under each macro row is kept free of cells, so that the 350 pins on the macros' south edges can be reached on Metal2.
+That leaves 73 or 74 full rows for the strip's cells.
+
+In each macro row, tap 0's macro sits at the west edge of the core and tap 1's to its east, both in R0 so that the pins face the lane's own strip.
+A spine channel 40 um wide separates them, so the row is 784.48 + 40 + 784.48 = 1,609 um long.
+The spine channels of the three rows line up and form one north-south channel through the block, in which only buffers are placed.
+
+East column
+~~~~~~~~~~~
+
+The macro rows end 1,609 um from the core's west edge, which leaves a column 2,287 - 1,609 = 678 um wide to their east.
+The keep-out takes its north-east corner and leaves 401 um of column beside it, so no macro row and no strip reaches the keep-out.
+The column holds the shared units:
+
+* the calibration at mid-height, equally far from the three edge queues,
+* the tracking unit beside it,
+* the record queue and output buffer at the east edge, below the keep-out,
+* the APB slave, the crossing and the register file in the south-east, by their pins.
+
+The keep-out carries a placement blockage and an obstruction on every layer of the block, Metal1 to TopMetal1.
+
+A signal cannot cross a macro row north-south inside it, because Metal1 to Metal4 are blocked there and Metal5 runs east-west.
+North-south nets therefore use the spine channel and the east column.
+Items flow east along each strip into the column, and settings flow back from the register file through the column.
+
+.. code-block:: text
+
+            0            796 836          1620        2021      2310 um
+     1444 +--------------+---+--------------+-----------+--------+
+          | L0 tap 0     |   | L0 tap 1     |           |        |
+          | SRAM, R0     |   | SRAM, R0     |           |keep-out|
+     1241 +--------------+   +--------------+           |        |
+   cam0 > | lane 0 strip                 -> |           +--------+ 1153
+      956 +--------------+ s +--------------+                    |
+          | L1 tap 0     | p | L1 tap 1     |  calibration       |
+      765 +--------------+ i +--------------+  tracking          | > rec_*
+   cam1 > | lane 1 strip   n             -> |  record queue      |
+      484 +--------------+ e +--------------+                    |
+          | L2 tap 0     |   | L2 tap 1     |                    |
+      293 +--------------+   +--------------+  APB, registers    |
+   cam2 > | lane 2 strip                 -> |                    |
+        0 +---------------------------------+--------------------+
+            test pins    clk, rst_n          APB, pclk, presetn
+
+Pins
+~~~~
+
+Pins on the west and east edges are on Metal3 and pins on the south edge on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Spacing and room
+   * - west
+     - ``cam0_*``, ``cam1_*``, ``cam2_*``, each centred on its lane's strip
+     - 3 x 27
+     - 8.4 um, 227 um of a 281 um strip
+   * - east
+     - ``rec_*``, centred between the south edge and the keep-out
+     - 67
+     - 4.2 um, 281 um of 1,142 um
+   * - south, west half
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+     - 9.6 um
+   * - south, at the spine
+     - ``clk``, ``rst_n``
+     - 2
+     - 9.6 um
+   * - south, under the east column
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - 4.8 um, about 400 um of 678 um
+   * - north
+     - none
+     -
+     -
+
+Bit slices
+~~~~~~~~~~
+
+The floorplan script places the registers of each lane's correction, gradient and fit in bit slices, one row per bit and one column per stage.
+The row pitch is the cell row, 3.78 um.
+The column pitch is the width of sg13g2_sdfrbp_1 (18.24 um) plus the stage's logic area over the column's height at a density of 0.6, rounded up to the site width, so a stage with a wide adder gets a wide column.
+The columns start west of the spine, where the two taps' correction stages alternate and straddle it, and run east through the gradient and the fit.
+
+A column must fit the strip.
+The bit rows start four rows under the macro row, below the pin channel and the two rows of word registers, which leaves 70 or 71 rows (265 um).
+We keep a column to 60 rows (227 um) so that the stage's logic has rows beside it.
+A stage gets one sub-column for each pixel it holds and more when it has over 60 bits.
+
+The register widths below are estimates from the number formats, and the script takes the real ones from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline
+     - Stage
+     - Bits
+     - Columns
+     - Tallest column
+   * - correction, per tap
+     - three read-wait stages (pixel and field)
+     - 14 each
+     - 1 each
+     - 53 um
+   * -
+     - subtract (difference and gain)
+     - 23
+     - 1
+     - 87 um
+   * -
+     - half products
+     - 36
+     - 1
+     - 136 um
+   * -
+     - add, round, clamp
+     - 12
+     - 1
+     - 45 um
+   * - gradient
+     - pixel history, two pixels
+     - 48
+     - 2
+     - 91 um
+   * -
+     - differences, two pixels
+     - 52
+     - 2
+     - 98 um
+   * -
+     - sums, two pixels
+     - 32
+     - 2
+     - 60 um
+   * -
+     - window and gradient history
+     - 96
+     - 2
+     - 181 um
+   * - fit
+     - magnitude and denominator
+     - 49
+     - 1
+     - 185 um
+   * -
+     - dividend and divisor multiple, first two divider steps
+     - about 75 each
+     - 2 each
+     - 144 um
+   * -
+     - third divider step (quotient), position
+     - 23, 21
+     - 1 each
+     - 87 um
+
+Every column fits the 265 um with at least 80 um to spare.
+A fit two edges wide would need twice the fit's widths, about 100 to 150 rows per stage against 70, which is why the candidate queue narrows the lane to one edge ahead of the fit.
+The length is the tighter budget.
+About 29 sub-columns must fit between the spine less half the correction's width and the east end of the macro row, about 800 um plus half the correction's width, and the script stops with an error when they do not.
+The script writes the sites it chose, and our placement check holds at least 95% of these registers within 5 um of their sites on the final routed database.
+These pipelines meet setup with no timing exception.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the clock insertion delay does not come out of them, but the skew of each port register from that mean does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Outside the block
+     - Setup uncertainty
+     - Left inside
+   * - cameras, in and out
+     - 8.333 ns
+     - 3.3 ns
+     - 0.25 ns
+     - 4.78 ns
+   * - record stream, in and out
+     - 8.333 ns
+     - 4.2 ns
+     - 0.25 ns
+     - 3.88 ns
+   * - APB, in and out
+     - 20 ns
+     - 9 ns
+     - 0.25 ns
+     - 10.75 ns
+
+Every output comes straight from a register and every input goes into one.
+The longest port path is a camera's pixel data, which goes from the west edge to the first correction stage by the spine, about 800 um of buffered wire.
+That takes well under a nanosecond against the 4.78 ns left (estimate).
+The output buffer, which alone sees ``rec_tready``, sits at the east edge, and the APB registers sit in the south-east, so their paths are short.
+The minimum outside delay is 0, so an input path must also cover the register's hold time and the 50 ps hold uncertainty when its clock arrives late, and hold repair may pad it.
+
+Power grid
+----------
+
+The block's supply pins are vertical TopMetal1 straps over the whole core except the keep-out.
+Metal1 rails follow the cell rows and reach the straps through via stacks.
+Over the macro rows, horizontal Metal5 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps, with ``VDDARRAY!`` on ``VDD``.
+Nothing of the block is drawn on TopMetal2, which belongs to the top level, and nothing is drawn over the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - every row
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 4 um
+     - 22 um
+     - over the macros, to their Metal4 pins
+   * - TopMetal1
+     - vertical
+     - 3 um
+     - 100.8 um
+     - supply pins of the block
+
+The static drop limit is 3% per rail, 36 mV at the typical corner's 1.2 V, where sign-off measures it.
+The straps are sized for 0.1 W/mm^2 of logic (an allowance, not a measured figure).
+A rail then carries 0.63 uA/um, since each rail feeds two rows, and Metal1 0.44 um wide has about 0.31 ohm/um.
+Between straps 100.8 um apart the rail drops 0.25 mV at the midpoint, and the via stack under each strap adds about 0.8 mV.
+The drop inside the block is therefore about 1 mV of the 36 mV (estimate), and the strap pitch is set by the routing room that the stacks take rather than by the drop.
+The drop of the top-level grid down to the TopMetal1 straps adds to the block's own (*Kutno-EDG integration notes*, section Power).
+
+Clock tree and gating
+---------------------
+
+``clk`` enters at the south edge at the foot of the spine.
+Its trunk runs north up the spine channel and branches east and west along each strip and east into the column.
+The SRAM clock pins are sinks of the same tree as the registers, balanced to arrive a little early.
+An early SRAM clock gives ``A_DOUT`` more time to reach the word register and also eases the hold of the address and data pins, while the registers that drive those pins sit close enough to keep their setup.
+The design's fanout limit is eight, and the clock tree is built to it with sg13g2_buf_8 and sg13g2_buf_16, a buffer every 100 um or so along the trunk.
+``pclk`` has a small tree of its own in the south-east.
+
+Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.
+A lane's gate is open while its active enable or the enable about to be applied is 1, while it has a line in flight, or during a table access.
+A lane that is switched off therefore drains its last line and token before its clock stops.
+The camera interface stays on the free clock so that a lane that is off still sees line boundaries.
+The test enable of every gate is ``scan_en``.
+
+Scan
+----
+
+The block is full scan, with eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``pclk`` (``scan_in[8]`` to ``scan_out[8]``).
+The chains are stitched after placement, by location, and balanced in length.
+No chain ends on the first stage of a synchronizer, because a chain's last flip-flop drives a ``scan_out`` port and a port must never show a value that can be metastable.
+The SRAMs are not in the chains, and their enables are held off while shifting.
+In the RTL ``scan_out`` is tied low until the chains are inserted.
