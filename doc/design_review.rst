@@ -87,7 +87,7 @@ Rows 13 to 15 come from a second reading of the corrected plan and are settled i
    * - 15
      - A receiver holding ``camN_last`` high makes every beat a line error with its own token and record. Its records filled the shared queues, so the healthy cameras lost records.
      - serious
-     - At most two lines of a camera are in flight between the lane input and the record output. A further line is dropped whole at its start, counted in ``LINES_DROPPED`` and flagged in the camera's next record. The lane's queues are sized for two lines in flight.
+     - At most two lines of a camera are in flight between the lane input and the record output. A further line is dropped whole at its start, counted in ``LINES_DROPPED`` and flagged in the camera's next record. The lane's queues are sized for two lines in flight, and the record queue holds four whole records, so two records of the faulty camera and one of each other camera fit at once.
      - short-lines run, with ``camN_last`` held high on one camera while the others send full lines
 
-These were recomputed and held without change: the ranges and rounding of the correction, gradient, fit and calibration, the table layout, the throughput of 6 pixels per cycle, the SRAM read and the gain multiply in their stages at the slow corner, the Horner step split over two stages, the port budgets, the SRAM input hold at the fast corner, the pin counts per edge, the fit of the macro rows and east column beside the keep-out, the clock fanout limit, the scan chain count and the IR drop with TopMetal1 straps as supply pins.
+The plan's review found no fault in these, and they are unchanged: the ranges and rounding of the correction, gradient, fit and calibration, the table layout, the throughput of 6 pixels per cycle, the SRAM read and the gain multiply in their stages at the slow corner, the Horner step split over two stages, the port budgets, the SRAM input hold at the fast corner, the pin counts per edge, the fit of the macro rows and east column beside the keep-out, the clock fanout limit, the scan chain count and the IR drop with TopMetal1 straps as supply pins.

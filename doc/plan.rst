@@ -266,9 +266,9 @@ The limit sizes the lane's queues.
      - 34
      - every edge and token of two lines in flight, so it never fills and the fit never waits
    * - record queue, shared
-     - three whole records, ``3 * (1 + STRANDS)`` beats
-     - 15 beats
-     - one record from each camera when all three end a line in the same cycle
+     - four whole records, ``4 * (1 + STRANDS)`` beats
+     - 20 beats
+     - two records of a camera that sends short lines, built within two cycles, and one from each other camera in the same few cycles
 
 Latency
 -------
