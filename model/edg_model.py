@@ -430,10 +430,11 @@ class Camera:
             self.apply_pending = False
 
     def idle(self):
-        """The camera has no line in flight."""
-        self.take_apply()
+        """The camera has no line in flight for at least one cycle."""
+        # The slots empty in that cycle if the enable was 0, even when an apply turns it on at the cycle's end
         if not self.active.enable:
             self.slots = [None] * self.strands
+        self.take_apply()
 
     # One line
 
