@@ -430,11 +430,14 @@ class Camera:
             self.apply_pending = False
 
     def idle(self):
-        """The camera has no line in flight for at least one cycle."""
-        # The slots empty in that cycle if the enable was 0, even when an apply turns it on at the cycle's end
+        """The camera has no line in flight for two cycles or more."""
+        # The slots empty in the first idle cycle if the enable was 0, even when an apply turns it on at that
+        # cycle's end, and in the next one if the apply turned it off
         if not self.active.enable:
             self.slots = [None] * self.strands
         self.take_apply()
+        if not self.active.enable:
+            self.slots = [None] * self.strands
 
     # One line
 
