@@ -2,7 +2,7 @@
 package edg_pkg;
 
   // Tracking size, set after the first synthesis (2 to 6 accepted)
-  localparam int STRANDS = 4;
+  localparam int STRANDS = 2;
   localparam int EDGES_PER_LINE = 4 * STRANDS;
   localparam int RECORD_BEATS = 1 + STRANDS;
   localparam int RECORD_QUEUE_RECORDS = 4;

@@ -113,7 +113,7 @@ module kutno_edg
   logic [LANES-1:0][63:0]  table_read_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    edg_lane #(.LANE(lane)) u_lane (
+    edg_lane u_lane (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),

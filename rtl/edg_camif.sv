@@ -1,0 +1,200 @@
+// Camera interface of one lane, on the free clock.
+// It accepts a beat in every cycle out of reset, counts beats, checks each line's length and decides at the
+// first beat whether the line is processed, dropped or ignored. It keeps the in-flight count and a two-entry
+// queue of line facts that the tracking unit reads for the oldest line in flight.
+module edg_camif
+  import edg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cam_valid,
+  input  logic        cam_last,
+  output logic        cam_ready,
+
+  input  logic        enable_now,
+  input  logic        bank_now,
+  output logic        line_start,
+  output logic [1:0]  lines_in_flight,
+
+  output logic        beat_valid,
+  output logic        beat_first,
+  output logic        beat_end,
+  output logic        beat_bank,
+  output logic [10:0] beat_index,
+
+  input  logic        count_write,
+  input  logic [11:0] count_value,
+  input  logic        count_overflow,
+
+  output line_info_t  line_info,
+  input  logic        line_done,
+  output logic        line_error_event,
+  output logic        line_dropped_event,
+  output logic        edge_overflow_event
+);
+
+  // Line framing
+  logic        accept;
+  logic        discarding;
+  logic [10:0] beat_count;
+  logic        full_line;
+  logic        line_end;
+  logic        line_error;
+
+  assign accept = cam_valid & cam_ready;
+  assign full_line = beat_count == 11'(LINE_BEATS - 1);
+  assign line_start = accept & ~discarding & (beat_count == '0);
+  assign line_end = accept & ~discarding & (cam_last | full_line);
+  assign line_error = ~(cam_last & full_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cam_ready <= 1'b0;
+      beat_count <= '0;
+      discarding <= 1'b0;
+    end else begin
+      cam_ready <= 1'b1;
+      if (accept) begin
+        if (discarding) begin
+          discarding <= ~cam_last;
+        end else if (line_end) begin
+          beat_count <= '0;
+          discarding <= ~cam_last;
+        end else begin
+          beat_count <= beat_count + 11'd1;
+        end
+      end
+    end
+  end
+
+  // Decision at the line start
+  logic start_processed;
+  logic start_dropped;
+  logic processing;
+  logic line_bank;
+
+  assign start_processed = line_start & enable_now & (lines_in_flight != 2'd2);
+  assign start_dropped = line_start & enable_now & (lines_in_flight == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      processing <= 1'b0;
+      line_bank <= 1'b0;
+    end else begin
+      if (line_end) begin
+        processing <= 1'b0;
+      end else if (start_processed) begin
+        processing <= 1'b1;
+      end
+      if (line_start) begin
+        line_bank <= bank_now;
+      end
+    end
+  end
+
+  // Beats to the datapath
+  // The decision is formed from registers and enable_now, and cam_valid joins it last, because the camera
+  // inputs arrive late in the cycle.
+  logic beat_wanted;
+
+  assign beat_wanted = cam_ready & ~discarding & ((beat_count == '0) ? enable_now & (lines_in_flight != 2'd2) : processing);
+  assign beat_valid = cam_valid & beat_wanted;
+  assign beat_first = line_start;
+  assign beat_end = line_end;
+  assign beat_bank = line_start ? bank_now : line_bank;
+  assign beat_index = beat_count;
+
+  // Line numbers, drops and lines in flight
+  logic [15:0] next_line_number;
+  logic        dropped_since;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_line_number <= '0;
+      dropped_since <= 1'b0;
+      lines_in_flight <= '0;
+    end else begin
+      if (line_start & enable_now) begin
+        next_line_number <= next_line_number + 16'd1;
+      end
+      if (start_dropped) begin
+        dropped_since <= 1'b1;
+      end else if (start_processed) begin
+        dropped_since <= 1'b0;
+      end
+      lines_in_flight <= lines_in_flight + {1'b0, start_processed} - {1'b0, line_done};
+      assert (!(line_done && lines_in_flight == 2'd0));
+      assert (lines_in_flight != 2'd3);
+    end
+  end
+
+  // Line facts, one entry for each line in flight
+  // Each field is written by one event only, so a one-beat line can set its number and its error together.
+  logic [15:0] entry_number [2];
+  logic        entry_dropped [2];
+  logic        entry_error [2];
+  logic [11:0] entry_count [2];
+  logic        entry_overflow [2];
+  logic        start_pointer;
+  logic        end_pointer;
+  logic        count_pointer;
+  logic        read_pointer;
+  logic        processed_end;
+
+  assign processed_end = line_end & beat_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        entry_number[i] <= '0;
+        entry_dropped[i] <= 1'b0;
+        entry_error[i] <= 1'b0;
+        entry_count[i] <= '0;
+        entry_overflow[i] <= 1'b0;
+      end
+      start_pointer <= 1'b0;
+      end_pointer <= 1'b0;
+      count_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      if (start_processed) begin
+        entry_number[start_pointer] <= next_line_number;
+        entry_dropped[start_pointer] <= dropped_since;
+        start_pointer <= ~start_pointer;
+      end
+      if (processed_end) begin
+        entry_error[end_pointer] <= line_error;
+        end_pointer <= ~end_pointer;
+      end
+      if (count_write) begin
+        entry_count[count_pointer] <= count_value;
+        entry_overflow[count_pointer] <= count_overflow;
+        count_pointer <= ~count_pointer;
+      end
+      if (line_done) begin
+        read_pointer <= ~read_pointer;
+      end
+    end
+  end
+
+  assign line_info.line_number = entry_number[read_pointer];
+  assign line_info.edge_count = entry_count[read_pointer];
+  assign line_info.line_error = entry_error[read_pointer];
+  assign line_info.edge_overflow = entry_overflow[read_pointer];
+  assign line_info.lines_dropped = entry_dropped[read_pointer];
+
+  // Event pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_error_event <= 1'b0;
+      line_dropped_event <= 1'b0;
+      edge_overflow_event <= 1'b0;
+    end else begin
+      line_error_event <= processed_end & line_error;
+      line_dropped_event <= start_dropped;
+      edge_overflow_event <= count_write & count_overflow;
+    end
+  end
+
+endmodule
