@@ -64,7 +64,14 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency +pclk_ns=5",
+      "+test=registers +pclk_ns=5",
+      "+test=settings +pclk_ns=5",
+      "+test=backpressure +pclk_ns=5",
+      "+test=resets",
+      "+test=reset_crossing",
+      "+test=reset_min +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",
