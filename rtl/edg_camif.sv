@@ -1,7 +1,8 @@
 // Camera interface of one lane, on the free clock.
-// It accepts a beat in every cycle out of reset, counts beats, checks each line's length and decides at the
-// first beat whether the line is processed, dropped or ignored. It keeps the in-flight count and a two-entry
-// queue of line facts that the tracking unit reads for the oldest line in flight.
+// Every camera input goes into an input register first, and all that follows works on the registered beat:
+// it counts beats, checks each line's length and decides at the first beat whether the line is processed,
+// dropped or ignored. It keeps the in-flight count and a two-entry queue of line facts that the tracking
+// unit reads for the oldest line in flight.
 module edg_camif
   import edg_pkg::*;
 (
@@ -9,6 +10,7 @@ module edg_camif
   input  logic        rst_n,
 
   input  logic        cam_valid,
+  input  logic [23:0] cam_data,
   input  logic        cam_last,
   output logic        cam_ready,
 
@@ -22,6 +24,7 @@ module edg_camif
   output logic        beat_end,
   output logic        beat_bank,
   output logic [10:0] beat_index,
+  output logic [23:0] beat_data,
 
   input  logic        count_write,
   input  logic [11:0] count_value,
@@ -34,48 +37,68 @@ module edg_camif
   output logic        edge_overflow_event
 );
 
+  // Input register
+  // Every camera input is registered before it reaches any logic, because the ports arrive 3.3 ns into
+  // the cycle and line_start crosses the block to the register file. The line decisions below therefore
+  // come one cycle after the port accepted the beat.
+  logic        input_valid;
+  logic        input_last;
+  logic [23:0] input_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cam_ready <= 1'b0;
+      input_valid <= 1'b0;
+      input_last <= 1'b0;
+      input_data <= '0;
+    end else begin
+      cam_ready <= 1'b1;
+      input_valid <= cam_valid & cam_ready;
+      input_last <= cam_last;
+      input_data <= cam_data;
+    end
+  end
+
   // Line framing
-  logic        accept;
   logic        discarding;
+  logic        in_line;
   logic [10:0] beat_count;
   logic        full_line;
   logic        line_end;
   logic        line_error;
 
-  assign accept = cam_valid & cam_ready;
+  assign in_line = input_valid & ~discarding;
   assign full_line = beat_count == 11'(LINE_BEATS - 1);
-  assign line_start = accept & ~discarding & (beat_count == '0);
-  assign line_end = accept & ~discarding & (cam_last | full_line);
-  assign line_error = ~(cam_last & full_line);
+  assign line_start = in_line & (beat_count == '0);
+  assign line_end = in_line & (input_last | full_line);
+  assign line_error = ~(input_last & full_line);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cam_ready <= 1'b0;
       beat_count <= '0;
       discarding <= 1'b0;
-    end else begin
-      cam_ready <= 1'b1;
-      if (accept) begin
-        if (discarding) begin
-          discarding <= ~cam_last;
-        end else if (line_end) begin
-          beat_count <= '0;
-          discarding <= ~cam_last;
-        end else begin
-          beat_count <= beat_count + 11'd1;
-        end
+    end else if (input_valid) begin
+      if (discarding) begin
+        discarding <= ~input_last;
+      end else if (line_end) begin
+        beat_count <= '0;
+        discarding <= ~input_last;
+      end else begin
+        beat_count <= beat_count + 11'd1;
       end
     end
   end
 
   // Decision at the line start
+  logic room;
   logic start_processed;
   logic start_dropped;
   logic processing;
   logic line_bank;
 
-  assign start_processed = line_start & enable_now & (lines_in_flight != 2'd2);
-  assign start_dropped = line_start & enable_now & (lines_in_flight == 2'd2);
+  assign room = lines_in_flight != 2'd2;
+  assign start_processed = line_start & enable_now & room;
+  assign start_dropped = line_start & enable_now & ~room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,18 +117,49 @@ module edg_camif
   end
 
   // Beats to the datapath
-  // The decision is formed from registers and enable_now, and cam_valid joins it last, because the camera
-  // inputs arrive late in the cycle.
-  logic beat_wanted;
-
-  assign beat_wanted = cam_ready & ~discarding & ((beat_count == '0) ? enable_now & (lines_in_flight != 2'd2) : processing);
-  assign beat_valid = cam_valid & beat_wanted;
+  assign beat_valid = line_start ? enable_now & room : in_line & processing;
   assign beat_first = line_start;
   assign beat_end = line_end;
   assign beat_bank = line_start ? bank_now : line_bank;
   assign beat_index = beat_count;
+  assign beat_data = input_data;
 
-  // Line numbers, drops and lines in flight
+  // Lines in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_in_flight <= '0;
+    end else begin
+      lines_in_flight <= lines_in_flight + {1'b0, start_processed} - {1'b0, line_done};
+      assert (!(line_done && lines_in_flight == 2'd0));
+      assert (lines_in_flight != 2'd3);
+    end
+  end
+
+  // Line events
+  // The line numbers and facts are placed next to the tracking unit at the east end of the block, so the
+  // events that update them are registered here first. Every event arrives one cycle late, in its order.
+  logic number_event;
+  logic start_event;
+  logic end_event;
+  logic end_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_event <= 1'b0;
+      start_event <= 1'b0;
+      end_event <= 1'b0;
+      end_error <= 1'b0;
+      line_dropped_event <= 1'b0;
+    end else begin
+      number_event <= line_start & enable_now;
+      start_event <= start_processed;
+      end_event <= line_end & beat_valid;
+      end_error <= line_error;
+      line_dropped_event <= start_dropped;
+    end
+  end
+
+  // Line numbers and drops
   logic [15:0] next_line_number;
   logic        dropped_since;
 
@@ -113,19 +167,15 @@ module edg_camif
     if (!rst_n) begin
       next_line_number <= '0;
       dropped_since <= 1'b0;
-      lines_in_flight <= '0;
     end else begin
-      if (line_start & enable_now) begin
+      if (number_event) begin
         next_line_number <= next_line_number + 16'd1;
       end
-      if (start_dropped) begin
+      if (line_dropped_event) begin
         dropped_since <= 1'b1;
-      end else if (start_processed) begin
+      end else if (start_event) begin
         dropped_since <= 1'b0;
       end
-      lines_in_flight <= lines_in_flight + {1'b0, start_processed} - {1'b0, line_done};
-      assert (!(line_done && lines_in_flight == 2'd0));
-      assert (lines_in_flight != 2'd3);
     end
   end
 
@@ -140,9 +190,6 @@ module edg_camif
   logic        end_pointer;
   logic        count_pointer;
   logic        read_pointer;
-  logic        processed_end;
-
-  assign processed_end = line_end & beat_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,13 +205,13 @@ module edg_camif
       count_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
-      if (start_processed) begin
+      if (start_event) begin
         entry_number[start_pointer] <= next_line_number;
         entry_dropped[start_pointer] <= dropped_since;
         start_pointer <= ~start_pointer;
       end
-      if (processed_end) begin
-        entry_error[end_pointer] <= line_error;
+      if (end_event) begin
+        entry_error[end_pointer] <= end_error;
         end_pointer <= ~end_pointer;
       end
       if (count_write) begin
@@ -188,11 +235,9 @@ module edg_camif
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_error_event <= 1'b0;
-      line_dropped_event <= 1'b0;
       edge_overflow_event <= 1'b0;
     end else begin
-      line_error_event <= processed_end & line_error;
-      line_dropped_event <= start_dropped;
+      line_error_event <= end_event & end_error;
       edge_overflow_event <= count_write & count_overflow;
     end
   end

@@ -46,6 +46,7 @@ module edg_lane
   logic        beat_end;
   logic        beat_bank;
   logic [10:0] beat_index;
+  logic [23:0] beat_data;
   logic        count_write;
   logic [11:0] count_value;
   logic        count_overflow;
@@ -54,6 +55,7 @@ module edg_lane
     .clk(clk),
     .rst_n(rst_n),
     .cam_valid(cam_valid),
+    .cam_data(cam_data),
     .cam_last(cam_last),
     .cam_ready(cam_ready),
     .enable_now(enable_now),
@@ -65,6 +67,7 @@ module edg_lane
     .beat_end(beat_end),
     .beat_bank(beat_bank),
     .beat_index(beat_index),
+    .beat_data(beat_data),
     .count_write(count_write),
     .count_value(count_value),
     .count_overflow(count_overflow),
@@ -161,7 +164,7 @@ module edg_lane
       .scan_en(scan_en),
       .beat_valid(beat_valid),
       .beat_index(beat_index),
-      .pixel(cam_data[12 * tap +: 12]),
+      .pixel(beat_data[12 * tap +: 12]),
       .corrected(corrected[tap]),
       .table_select(table_request & (table_tap == 1'(tap))),
       .table_write(table_write),
