@@ -22,7 +22,7 @@ Rows 13 to 15 come from a second reading of the corrected plan and are settled i
    * - 2
      - Three cameras end a line in the same cycle with no edges. The third header waits for two whole records, and with the earlier 38-cycle chain it came at 48 cycles for ``STRANDS = 4`` and 52 for 6.
      - serious
-     - The chain to the first header is cut to 32 cycles (radix-4 divider, centring in the arbiter stage, header at the token), so the third header comes at 38 to 46 cycles for ``STRANDS`` 2 to 6.
+     - The chain to the first header is cut to 33 cycles (radix-4 divider, centring in the arbiter stage, header at the token, one input register), so the third header comes at 39 to 47 cycles for ``STRANDS`` 2 to 6.
      - latency run, with three line ends in one cycle
    * - 3
      - Software clears a lane's enable one cycle after a line ends. A clock gate on the enable alone stops the lane with 20 cycles of the line and its token inside, so the record never comes, the lane never reads idle and its tables stay locked until reset.

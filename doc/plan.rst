@@ -274,7 +274,7 @@ Latency
 -------
 
 The specification bounds the time from a line's last beat accepted to its header on ``rec_tdata`` at 48 ``clk`` cycles, when no other camera's edges are queued ahead.
-The chain to the first header is 32 cycles.
+The chain to the first header is 33 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -283,39 +283,39 @@ The chain to the first header is 32 cycles.
      - Cycles
      - Total
    * - input register and table read
-     - 3
-     - 3
+     - 4
+     - 4
    * - correction (subtract, half products, add with rounding and clamping)
      - 3
-     - 6
+     - 7
    * - gradient
      - 3
-     - 9
+     - 10
    * - peak
      - 2
-     - 11
+     - 12
    * - candidate queue
      - 1
-     - 12
+     - 13
    * - fit (two preparing stages, three divider steps, position)
      - 6
-     - 18
+     - 19
    * - edge queue, arbiter and centring
      - 2
-     - 20
+     - 21
    * - calibration (three two-stage steps and the output register)
      - 7
-     - 27
+     - 28
    * - tracking (pair, match, record at the token)
      - 3
-     - 30
+     - 31
    * - record queue and output register
      - 2
-     - 32
+     - 33
 
 The worst case with no edge contention is three cameras that end a line in the same cycle.
 Their tokens leave the arbiter within a few cycles, and records are never interleaved, so the third header waits until two whole records of ``1 + STRANDS`` beats have left.
-It comes at 32 + 2 (1 + STRANDS) = 34 + 2 STRANDS cycles.
+It comes at 33 + 2 (1 + STRANDS) = 35 + 2 STRANDS cycles.
 
 .. list-table::
    :header-rows: 1
@@ -327,16 +327,17 @@ It comes at 32 + 2 (1 + STRANDS) = 34 + 2 STRANDS cycles.
      - 5
      - 6
    * - third header, cycles
-     - 38
-     - 40
-     - 42
-     - 44
-     - 46
+     - 39
+     - 41
+     - 43
+     - 45
+     - 47
 
 Every accepted value meets 48.
-At ``STRANDS = 6`` the margin is two cycles, so the chain to the first header must stay at 32 cycles and no stage may be added to it.
-These figures come from the stage counts and are not yet measured.
-The testbench's latency run measures them and prints ``FIGURE latency_cycles``.
+The camera inputs enter a plain register before any decision, which cost one cycle and cleared the worst placed paths (see the run records).
+At ``STRANDS = 6`` the margin is now one cycle, so no stage may be added to the chain.
+The testbench's latency run measures the case and prints ``FIGURE latency_cycles``: 39 cycles at ``STRANDS = 2``, the value in the package.
+The other columns come from the stage counts and were not measured.
 
 Throughput
 ----------
