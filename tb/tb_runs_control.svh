@@ -178,6 +178,18 @@ task automatic registers_table_port();
   end
   check_table_words(1, 0, 508, 6, random_table);
 
+  // the held low word survives other writes and refused accesses until the high word is written
+  select_table(1, 1, 21);
+  write_ok(DATA_LO_ADDRESS, table_memory[1024 * random_table + 512 + 21][31:0]);
+  write_ok(camera_address(0, C0_OFFSET + 8), 32'h2_5A5A);
+  write_ok(WORD_ADDRESS, 32'd21);
+  write_ok(SELECT_ADDRESS, 32'h13);
+  write_refused(DATA_LO_ADDRESS, 32'hFFFF_FFFF, "lane 3");
+  write_ok(SELECT_ADDRESS, 32'h11);
+  write_ok(DATA_HI_ADDRESS, table_memory[1024 * random_table + 512 + 21][63:32]);
+  check_table_words(1, 1, 21, 1, random_table);
+  write_ok(camera_address(0, C0_OFFSET + 8), 32'h0);
+
   // the staged and the active enable each lock the table, and a write right after an enable is refused
   write_table_words(2, random_table, 0, 7, 1);
   write_ok(camera_address(2, ENABLE_OFFSET), 32'h1);

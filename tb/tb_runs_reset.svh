@@ -117,6 +117,29 @@ task automatic run_resets();
     first_access_after_reset();
   join
   finish_records(1'b1);
+
+  // rst_n while edges of all three lanes wait for the calibration, then lines that open with a rising edge
+  core_reset_on();
+  #(RESET_NS);
+  core_reset_off();
+  first_access_after_reset();
+  enabled_from_plan(3);
+  for (int c = 0; c < 3; c++) apply_set_now(c, camera_set[c]);
+  wait_cycles(3);
+  fork
+    send_plan_three(3, '{0, 0, 0}, '{0, 0, 0});
+    begin
+      wait_beat(0, 0, parameter_of(8));
+      core_reset_on();
+      #(RESET_NS);
+      core_reset_off();
+    end
+  join
+  first_access_after_reset();
+  enabled_from_plan(4);
+  for (int c = 0; c < 3; c++) apply_set_now(c, camera_set[c]);
+  send_plan_three(4, '{0, 0, 0}, '{1, 1, 1});
+  finish_records(1'b1);
 endtask
 
 // Each reset, alone and with the other, asserted in each clk cycle of a read and of a write crossing

@@ -110,29 +110,23 @@ task automatic run_latency();
     wait_apply_done(c, 400);
     wait_lane_idle(c, 400);
     first[c] = parameter_of(24 + c);
-    last[c] = last_plan_line(0, c) - 1;
+    last[c] = parameter_of(28 + c) - 1;
   end
   send_plan_three(0, first, last);
 
-  // EDGES_PER_LINE edges in the fewest beats on all three lanes at once
+  // EDGES_PER_LINE edges in the fewest beats on all three lanes at once, in mid-line and then across a line
+  // boundary, then lines with more edges than are kept, then the calibration lines
   for (int c = 0; c < 3; c++) begin
-    camera_set[c] = plan_set(plan_word(0, c, last_plan_line(0, c)));
+    first[c] = parameter_of(28 + c);
+    last[c] = last_plan_line(0, c);
+    camera_set[c] = plan_set(plan_word(0, c, first[c]));
     apply_set(c, camera_set[c]);
   end
   for (int c = 0; c < 3; c++) wait_apply_done(c, 400);
   wait_cycles(3);
-  fork
-    burst_camera(0);
-    burst_camera(1);
-    burst_camera(2);
-  join
+  send_plan_three(0, first, last);
   finish_records(1'b1);
   $display("FIGURE latency_cycles %0d", worst_latency);
-endtask
-
-task automatic burst_camera(int camera);
-  logic aborted;
-  send_plan_line(0, camera, last_plan_line(0, camera), aborted);
 endtask
 
 // Records dropped whole under rec_tready low, then one receiver holding camN_last high
@@ -204,9 +198,11 @@ task automatic run_backpressure();
   send_plan_three(0, first, last);
   wait_lines('{plan_line_number(0, 0, last[0] + 1), plan_line_number(0, 1, last[1] + 1), plan_line_number(0, 2, last[2] + 1)}, 4000);
 
-  // early and missing last, gaps and blanking on camera 1, short lines dropped at the input on camera 2
+  // early and missing last, gaps and blanking on camera 1, short lines dropped at the input on cameras 1 and 2
   allow_gaps[0] = 1'b0;
+  allow_gaps[1] = 1'b1;
   allow_gaps[2] = 1'b1;
+  gap_flags_required[1] = 2'b10;
   gap_flags_required[2] = 2'b10;
   camera_gap_percent[1] = 20;
   camera_blanking[1] = 40;
@@ -223,4 +219,7 @@ task automatic run_backpressure();
   read_ok(camera_address(0, LINES_DROPPED_OFFSET), value);
   if (value == 0) fail("camera 0 sent a line in every cycle and LINES_DROPPED is 0");
   $display("camera 0: %0d of %0d one-beat lines dropped at the input", value, parameter_of(9));
+  read_ok(camera_address(1, LINES_DROPPED_OFFSET), value);
+  if (value == 0) fail("camera 1 sent a line in nearly every cycle and LINES_DROPPED is 0");
+  $display("camera 1: %0d of %0d one-beat lines dropped at the input", value, parameter_of(10));
 endtask

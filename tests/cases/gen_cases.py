@@ -152,27 +152,36 @@ def soft_shadows(spans, sigma=2.0, bright=3300, dark=300):
     return m.synth_line(edges, bright=bright, dark=dark, sigma=sigma)
 
 
-def burst_line(strands, threshold=2):
+def burst_line(strands, threshold=2, place="middle"):
     """EDGES_PER_LINE edges, two in every beat, in the fewest beats. Adjacent edges alternate in direction, so the
     gradient alternates in sign there. We build s(n) = (-1)^n g(n) as the threshold over the burst, with bands of
     -1 and +1 beside it that cancel its moments, so that the pixels return to a flat level on both sides and no
-    band value reaches the threshold."""
+    band value reaches the threshold. At the end of a line the last edge is at n = L - 4 and the bands after it
+    fall off the line, and the burst at the start of a line is that line reversed, with its first edge at n = 3."""
+    if place == "start":
+        return burst_line(strands, threshold, "end")[::-1]
     wanted = m.edges_per_line(strands)
     burst, near, far = 2 * strands, 6 * strands, 2 * strands
     half_pattern = [threshold] * burst + [-1] * near + [1] * far
     pattern = half_pattern[::-1] + half_pattern
-    start = PIXELS // 2 - len(half_pattern)
-    s = [0] * PIXELS
+    if place == "end":
+        start = PIXELS - 4 - (len(half_pattern) + burst - 1)
+    else:
+        start = PIXELS // 2 - len(half_pattern)
+    length = max(PIXELS, start + len(pattern) + 4)
+    s = [0] * length
     s[start:start + len(pattern)] = pattern
-    f = [0] * PIXELS
-    for n in range(2, PIXELS - 2):
+    f = [0] * length
+    for n in range(2, length - 2):
         f[n + 2] = s[n] + 2 * f[n + 1] - 2 * f[n - 1] + f[n - 2]
     line = [2048 + (f[n] if n % 2 == 0 else -f[n]) for n in range(PIXELS)]
     edges = m.find_edges(m.gradient(line), threshold)
     beats = sorted({n // 2 for n, _ in edges})
-    if not (all(0 <= p <= 4095 for p in line) and len(edges) == wanted and len(beats) == wanted // 2
+    if not (all(0 <= p <= 4095 for p in line) and len(edges) == wanted and len(beats) <= wanted // 2 + 1
             and beats[-1] - beats[0] == len(beats) - 1):
         raise RuntimeError(f"no burst line for STRANDS = {strands}")
+    if place == "end" and edges[-1][0] != PIXELS - 4:
+        raise RuntimeError("the burst does not reach the last edge position")
     return line
 
 
@@ -422,7 +431,13 @@ def registers(strands):
     return case
 
 
-# Tracking: exact geometry on cameras 0 and 1, soft edges on camera 2, and the edge burst on all three
+# Tracking: exact geometry on cameras 0 and 1, soft edges on camera 2, and the edge bursts on all three
+
+# The start burst mirrors the end burst and this calibration is even in u, so the last shadows of the start
+# burst, which meet the fullest candidate queue, continue the end burst's tracks and reach the record.
+MIRRORED = m.Settings(enable=1, threshold=2, gate=150, c0=-50000, c1=0, c2=100000, c3=0)
+SHORT_BURSTS = 48
+
 
 def tracking(strands):
     """Latency first, then tracking from empty slots."""
@@ -474,13 +489,122 @@ def tracking(strands):
     for index, pixels in enumerate(lines2):
         case.line(2, pixels, soft, ID, idle_before=index == 0)
 
-    # burst on all three lanes at once
-    burst = burst_line(strands)
-    for camera, settings in ((0, gate400), (1, exact1), (2, soft)):
-        low = m.Settings(**{**settings.__dict__, "threshold": 2})
-        case.line(camera, burst, low, ID)
+    # bursts on all three lanes at once: mid-line, then at the end of a line and the start of the next, then
+    # more edges than a line keeps, and the calibration lines last
+    middle, end, start = (burst_line(strands, place=place) for place in ("middle", "end", "start"))
+    mirror = m.Camera(0, strands)
+    mirror.line(end, tables=ID, settings=MIRRORED)
+    states = [m.unpack_slot(word)["state"] for word in mirror.line(start, tables=ID, settings=MIRRORED)[1:]]
+    if states != [m.SLOT_CONTINUED] * strands:
+        raise RuntimeError("the start burst does not continue the tracks of the end burst")
+    crowded = sharp_shadows([(300 + 30 * k, 312 + 30 * k) for k in range(2 * strands + 3)])
+    for camera in range(3):
+        case.parameters[28 + camera] = case.line(camera, middle, MIRRORED, ID)
+        for pixels in (end, start, crowded):
+            case.line(camera, pixels, MIRRORED, ID)
+        # short lines that end just after a burst, so that tokens wait at the calibration, and lengths that
+        # differ from line to line and camera to camera move them through every entry of each edge queue
+        for index in range(SHORT_BURSTS):
+            case.line(camera, start, MIRRORED, ID, last_at=4 * strands + 6 + (index + camera) % 5, blank_after=3)
+        for pixels, settings in calibration_lines(camera):
+            case.line(camera, pixels, settings, ID)
     case.parameters.update({0: TABLES.add(ID), 1: TABLES.add(ID), 2: TABLES.add(ID)})
     return case
+
+
+# Calibration: products near rounding boundaries in every Horner step, large coefficients of both signs and
+# positions across the whole line
+
+CALIBRATION_LINES = 8
+BOUNDARY_OFFSETS = (1, (1 << 17) - 1)
+
+
+def horner(x, c0, c1, c2, c3):
+    """The terms a2, a1 and a0 of the calibration, each before saturation."""
+    u = x - 131072
+    a = c3
+    terms = []
+    for coefficient in (c2, c1, c0):
+        terms.append(((a * u + 65536) >> 17) + coefficient)
+        a = m.sat18(terms[-1])
+    return terms
+
+
+def coefficient_for(x, target, offset, sign):
+    """The factor a with (a u + 65536) mod 2^17 = offset for u = x - 131072 odd, less target, and with the sign
+    asked for where both signs fit 18 bits."""
+    u = x - 131072
+    residue = (offset - 65536) * pow(u, -1, 1 << 17) % (1 << 17)
+    choices = [residue - (1 << 17), residue] if sign < 0 else [residue, residue - (1 << 17)]
+    for factor in choices:
+        if m.SAT18_MIN <= factor - target <= m.SAT18_MAX:
+            return factor - target
+    return None
+
+
+def calibration_lines(camera):
+    """Each line has a shadow near one end of the line and one anywhere else. The coefficients are chosen so that
+    the product of one edge lies just above or just below a rounding boundary ((a u + 65536) mod 2^17 is 1 or
+    2^17 - 1) in each of the three steps, and no step saturates for those edges, so a small error in the product
+    shows in the record. Steps 0 and 1 take edges near the line ends, where |u| is near 2^17, so that the later
+    steps carry their error on. The last line saturates every step."""
+    generator = random.Random(700 + camera)
+    bright = (3300, 3100, 3450)[camera]
+    lines = []
+    for index in range(CALIBRATION_LINES):
+        while True:
+            near = generator.uniform(8.0, 40.0)
+            spans = [(near, near + generator.uniform(20.0, 60.0))]
+            other = generator.uniform(200.0, 3900.0)
+            spans.append((other, other + generator.uniform(30.0, 150.0)))
+            if index % 2:
+                spans = sorted((PIXELS - 1 - rising, PIXELS - 1 - falling) for falling, rising in spans)
+            pixels = soft_shadows(spans, sigma=1.5, bright=bright)
+            g = m.gradient(pixels)
+            edges = m.find_edges(g, 300)
+            if len(edges) != 4:
+                continue
+            xs = [m.fit_edge(g, n, rising) for n, rising in edges]
+            extreme = [k for k in ((0, 1) if index % 2 == 0 else (2, 3)) if xs[k] % 2]
+            middle = [k for k in ((2, 3) if index % 2 == 0 else (0, 1)) if xs[k] % 2]
+            if len(extreme) == 2 and middle:
+                break
+        first, second, third = xs[extreme[index // 2 % 2]], xs[extreme[1 - index // 2 % 2]], xs[middle[0]]
+        offsets = [BOUNDARY_OFFSETS[(index + step) % 2] for step in range(3)]
+        best = None
+        for signs in range(8):
+            sign = [1 if (signs + index) >> step & 1 else -1 for step in range(3)]
+            c3 = coefficient_for(first, 0, offsets[0], sign[0])
+            c2 = coefficient_for(second, horner(second, 0, 0, 0, c3)[0], offsets[1], sign[1])
+            if c2 is None:
+                continue
+            c1 = coefficient_for(third, horner(third, 0, 0, c2, c3)[1], offsets[2], sign[2])
+            if c1 is None:
+                continue
+            spread = [horner(x, 0, c1, c2, c3)[2] for x in (first, second, third)]
+            c0 = -((max(spread) + min(spread)) // 2) + generator.randrange(-2000, 2000)
+            if not m.SAT18_MIN <= c0 <= m.SAT18_MAX:
+                continue
+            terms = [horner(x, c0, c1, c2, c3) for x in (first, second, third)]
+            if all(m.SAT18_MIN < t < m.SAT18_MAX for row in terms for t in row):
+                best = (c0, c1, c2, c3)
+                break
+        if best is None:
+            raise RuntimeError(f"no boundary coefficients for camera {camera} line {index}")
+        c0, c1, c2, c3 = best
+        lines.append(((pixels, 0, 1), m.Settings(enable=1, threshold=300, gate=4000, c0=c0, c1=c1, c2=c2, c3=c3)))
+
+    # saturation in every step near the start of the line
+    spans = [(20.4, 61.7), (4000.2, 4071.9)]
+    saturating = m.Settings(enable=1, threshold=300, gate=4000, c0=131071, c1=-131072, c2=131071, c3=-131072)
+    pixels = soft_shadows(spans, sigma=1.5, bright=bright)
+    g = m.gradient(pixels)
+    xs = [m.fit_edge(g, n, rising) for n, rising in m.find_edges(g, 300)]
+    terms = [horner(x, saturating.c0, saturating.c1, saturating.c2, saturating.c3) for x in xs]
+    if not any(all(t > m.SAT18_MAX or t < m.SAT18_MIN for t in row) for row in terms):
+        raise RuntimeError("the saturating line does not saturate")
+    lines.append(((pixels, 0, 1), saturating))
+    return lines
 
 
 # Settings: apply near line ends, apply while a token is in the calibration, apply at a line start,
@@ -563,6 +687,7 @@ def settings_case(strands):
 
 BACKPRESSURE_LINES = 7
 STUCK_BEATS = 600
+ONE_BEAT_LINES = 200
 
 
 def backpressure(strands):
@@ -579,7 +704,7 @@ def backpressure(strands):
     for camera in range(3):
         case.parameters[16 + camera] = len(case.epochs[-1][camera].lines)
     line_error_lines(case)
-    case.parameters.update({**table_ids(*REAL), 8: BACKPRESSURE_LINES, 9: STUCK_BEATS})
+    case.parameters.update({**table_ids(*REAL), 8: BACKPRESSURE_LINES, 9: STUCK_BEATS, 10: ONE_BEAT_LINES})
     return case
 
 
@@ -597,6 +722,9 @@ def line_error_lines(case):
                           beats=BEATS + extras[index])
             else:
                 case.line(camera, pixels, settings, REAL[camera], last_at=last, blank_after=4 if last == 0 else 0)
+    # camera 1 then sends a line in every beat, so some of its lines are dropped at the input
+    case.line(1, workload_line(1, 2), camera_set(1), REAL[1], last_at=0, repeat=ONE_BEAT_LINES)
+    case.line(1, workload_line(1, 3), camera_set(1), REAL[1])
     # short lines reach 0 and 4095, so the correction clamps at both ends
     settings = camera_set(2)
     generator = random.Random(77)
@@ -622,9 +750,29 @@ def resets(strands):
                 pixels = workload_line(camera, (index + 2 * epoch) % WORKLOAD_LINES)
                 # after rst_n the first line starts while the lane is still off
                 case.line(camera, pixels, OFF if epoch and index == 0 else settings, table)
+
+    # epoch 3: dense edges on all lanes at once, so that edges wait for the calibration when rst_n cuts them
+    case.new_epoch()
+    steps = []
+    for k in range(12):
+        steps += [(1000 + 4 * k, 300), (1002 + 4 * k, 3300)]
+    dense = level_line(steps)
+    for camera in range(3):
+        case.line(camera, dense, camera_set(camera, gate=5000), REAL[camera])
+    first_beat = min(n for n, _ in m.find_edges(m.gradient(m.correct(dense, REAL[0])), 300)) // 2
+
+    # epoch 4: lines that open with a rising edge, which pairs with nothing
+    case.new_epoch()
+    for camera in range(3):
+        opening = m.synth_line([400 + 50 * camera, 1500, 1800 - 40 * camera], sigma=2.0, dark_first=True,
+                               bright=(3300, 3100, 3450)[camera])
+        case.line(camera, (opening, 20, 900 + camera), camera_set(camera, gate=5000), REAL[camera])
+        case.line(camera, workload_line(camera, camera), camera_set(camera, gate=5000), REAL[camera])
+
     case.parameters = table_ids(*REAL)
     for camera in range(3):
         case.parameters[3 + camera] = SETS.add(camera_set(camera, gate=5000))
+    case.parameters[8] = first_beat + 40
     return case
 
 
