@@ -555,6 +555,8 @@ Where requests meet
      - one item per cycle in round-robin order, each lane's items in order
    * - records of three cameras at the record queue
      - queued in the order their tokens leave the tracking unit, each camera's in line order
+   * - a record built in the cycle in which the queue's oldest record hands its last beat to the output buffer
+     - the record finds that entry free and is queued
    * - ``rst_n`` and a transfer between the clocks
      - the transfer ends normally with its data if its acknowledge had reached the APB side, else with ``apb_pslverr``
    * - ``presetn`` and a transfer between the clocks

@@ -77,7 +77,15 @@ module fourstate_tb;
       rst_n = 1'b1;
       presetn = 1'b1;
     end
-    #250;
+    // Controls must be known, and the ports closed, while the resets are held
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    if (!skip_reset && controls[8:6] !== 3'b000 || !skip_reset && {rec_tvalid, apb_pready, apb_pslverr} !== 3'b000) begin
+      unknown = unknown + 1;
+      $display("control outputs during reset: %b", controls);
+    end
+
+    #200;
     rst_n = 1'b1;
     presetn = 1'b1;
 
