@@ -1,0 +1,22 @@
+# Stage 3, first part: port buffers, global placement and scan chains
+source flow/lib.tcl
+
+read_corner_libraries
+read_db $build/2_floorplan.odb
+read_constraints func
+set_dont_use $dont_use
+
+# A port under case analysis is left out by buffer_ports, so test_mode gets its buffer by name.
+buffer_ports
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+source flow/scan.tcl
+stitch_scan_chains [list clk $scan_chains_clk pclk $scan_chains_pclk] $sync_first_stages \
+  $build/reports/scan_chains.txt
+
+estimate_parasitics -placement
+check_constrained
+finish_stage 3_1_place_gp -floorplanning

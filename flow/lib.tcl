@@ -1,0 +1,216 @@
+# Flow library: what the OpenROAD stages share
+
+source flow/kutno_edg/setup.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+proc read_libraries {} {
+  global tech_lef cell_lefs corner_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_corner_libraries
+}
+
+proc read_corner_libraries {{corners {}}} {
+  global corner_libs
+  if {![llength $corners]} {
+    set corners [dict keys $corner_libs]
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Reads a mode's SDC as sign-off does and stops on any warning from it, which is how
+# OpenSTA reports a name that matches nothing.
+proc read_mode_sdc {mode} {
+  global mode_sdc
+  utl::teeStringBegin
+  set failed [catch {read_sdc [dict get $mode_sdc $mode]} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "constraints: $mode: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $text]
+  if {[llength $warnings]} {
+    error "constraints: $mode: [llength $warnings] warnings while reading the SDC:\n[join $warnings \n]"
+  }
+}
+
+# The flow's constraints: a mode's SDC, the platform's wire RC and, in func, a free scan_en
+proc read_constraints {mode} {
+  global platform
+  read_mode_sdc $mode
+  source $platform/setRC.tcl
+  if {$mode eq "func"} {
+    free_scan_enable
+  }
+}
+
+# The flow leaves scan_en free, timed in each domain with the scan ports' budget, so that
+# repair buffers its net and fixes hold on the shift paths too. Sign-off holds it constant
+# in each mode instead.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  foreach clock {clk pclk} {
+    set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+    set_input_delay -clock $clock -max $budget -add_delay $port
+    set_input_delay -clock $clock -min 0.0 -add_delay $port
+  }
+  # Each domain takes scan_en against its own clock, so the other clock's delay is not a path.
+  set_false_path -from [get_clocks clk] -through $port -to [get_clocks pclk]
+  # The same holds from pclk's delay to the clk domain.
+  set_false_path -from [get_clocks pclk] -through $port -to [get_clocks clk]
+}
+
+# Setup at the slow corner, hold at the fast one
+proc report_stage {stage} {
+  global build
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set dbu [$block getDefUnits]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  set wns [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set line [format "%s: cells %d, area %.0f um2, setup WNS %.3f ns, TNS %.2f ns (slow), hold WNS %.3f ns (fast)" \
+    $stage $cells $area $wns $tns $hold]
+  puts $line
+  set file [open $build/reports/$stage.metrics w]
+  puts $file $line
+  close $file
+}
+
+# A macro must be placed and fixed, lie inside the core on the manufacturing grid, and
+# overlap no other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      lassign $other other_name other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend macros [list $name $box]
+  }
+  if {![llength $macros]} {
+    lappend faults "no macro found"
+  }
+  if {[llength $faults]} {
+    error "macros:\n  [join $faults "\n  "]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Every supply pin of every instance must sit on a supply net, and each supply net must
+# pass the grid check. Before legalization the check looks at fixed instances only.
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "supplies: [llength $faults] supply pins unconnected, such as\n  [join [lrange $faults 0 9] "\n  "]"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend nets [$net getName]
+      check_power_grid -net [$net getName] {*}$args
+    }
+  }
+  if {![llength $nets]} {
+    error "supplies: the design has no supply net"
+  }
+  puts "supplies: [join $nets {, }] connected"
+}
+
+# Endpoints without a clocked requirement, registers without a clock and outputs without
+# a delay all fail the stage.
+proc check_constrained {} {
+  set faults [sta::check_timing_cmd 0 1 0 1 1 0 0]
+  foreach fault $faults {
+    puts [lindex $fault 0]
+    foreach object [lrange $fault 1 10] {
+      puts "  $object"
+    }
+  }
+  if {[llength $faults]} {
+    error "constraints: [llength $faults] kinds of unconstrained logic"
+  }
+  puts "constraints: every endpoint constrained"
+}
+
+# New cells get their supplies, then the stage's checks, figures and database
+proc finish_stage {stage args} {
+  global build
+  global_connect
+  check_supplies {*}$args
+  report_stage $stage
+  write_db $build/$stage.odb
+}
+
+# The worst endpoints at the slow corner with their logic depth, for the RTL's owners
+proc report_long_paths {file count} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack]
+  set out [open $file w]
+  puts $out "slack_ns\tcells\tstart\tend"
+  foreach path_end $ends {
+    set cells 0
+    foreach point [get_property $path_end points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr cells
+      }
+    }
+    puts $out [format "%.3f\t%d\t%s\t%s" [get_property $path_end slack] $cells \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $out
+}

@@ -1,0 +1,25 @@
+# Stage 3, second part: electrical repair, legal placement and setup repair
+source flow/lib.tcl
+
+read_corner_libraries
+read_db $build/3_1_place_gp.odb
+read_constraints func
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+improve_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Setup repair comes after the wirelength passes, which would otherwise undo some of it.
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_long_paths $build/reports/3_place_paths.tsv 200
+finish_stage 3_place
