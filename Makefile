@@ -29,7 +29,7 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: synth floorplan place ci cts route final views model signoff clean FORCE
+.PHONY: synth floorplan place ci cts route final views model signoff clean FORCE test
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -152,3 +152,7 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# The test command that CI runs
+test:
+	scripts/run_tests.sh

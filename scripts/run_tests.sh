@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Project test suite: every step runs, and the suite fails if any step fails
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/tests
+threads="${THREADS:-8}"
+build="${BUILD:-build/kutno_edg}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/tests/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A step that must fail, with the line that says why
+must_fail() {
+  local expected=$1
+  shift
+  if "$@"; then
+    echo "the bad input passed"
+    return 1
+  fi
+  grep -q -- "$expected" build/tests/last_bad.log || { echo "no '$expected' in the output"; return 1; }
+}
+
+bad() {
+  "$@" > build/tests/last_bad.log 2>&1
+}
+
+# Sign-off groups that need only the sources
+step signoff_function signoff run signoff/kutno_edg.toml --only lock,design,bench,coverage,mutants \
+  -j "$threads" --out build/signoff/kutno_edg.function
+
+# Reference model
+step model python3 -m pytest -q model
+
+# Flow through global placement with its own checks and the early sign-off run
+step flow_placed make ci THREADS=4 BUILD="$build"
+
+# Four-state reset check on the synthesized netlist, and the same run without reset
+step four_state python3 scripts/four_state.py --netlist "$build/1_synth.v" --work build/tests/four_state
+step four_state_bad must_fail "FOURSTATE FAIL" bad python3 scripts/four_state.py \
+  --netlist "$build/1_synth.v" --work build/tests/four_state_bad +skip_reset
+
+# The floorplan and slice checks on their bad fixtures
+lefs=()
+for lef in sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_512x64_c2_bm_bist; do
+  lefs+=(--lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/$lef.lef")
+done
+
+floorplan_bad() {
+  bad python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/kutno_edg.def "${lefs[@]}" && return 1
+  local rule
+  while read -r rule; do
+    grep -q "^FAIL $rule:" build/tests/last_bad.log || { echo "rule '$rule' did not fail"; return 1; }
+  done < tests/cases/floorplan_bad/expected_failures.txt
+}
+step floorplan_bad floorplan_bad
+step slices_bad must_fail "FAIL slices" bad python3 scripts/check_slices.py \
+  --sites tests/cases/slices_bad/slice_sites.tsv --def tests/cases/slices_bad/kutno_edg.def "${lefs[@]}"
+
+echo
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
