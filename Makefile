@@ -123,14 +123,14 @@ $(BUILD)/views.stamp: $(BUILD)/6_final.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/views.tcl)
 
 $(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views.stamp | $(BUILD)/6_final.gds
-	CORNER=slow $(call openroad_only,flow/views.tcl,$(BUILD)/logs/views_slow.log)
-	CORNER=fast $(call openroad_only,flow/views.tcl,$(BUILD)/logs/views_fast.log)
+	export CORNER=slow; $(call openroad_only,flow/views.tcl,$(BUILD)/logs/views_slow.log)
+	export CORNER=fast; $(call openroad_only,flow/views.tcl,$(BUILD)/logs/views_fast.log)
 
 # CI: the flow through global placement, its constraints in each mode, the project's own
 # placement checks, and the early sign-off run on the placed database
 ci: $(BUILD)/3_1_place_gp.odb
 	for mode in func shift; do \
-	  MODE=$$mode $(call openroad_only,flow/check_mode.tcl,$(BUILD)/logs/check_$$mode.log); \
+	  export MODE=$$mode; $(call openroad_only,flow/check_mode.tcl,$(BUILD)/logs/check_$$mode.log); \
 	done
 	python3 scripts/check_floorplan.py --db $(BUILD)/2_floorplan.odb
 	python3 scripts/check_floorplan.py --db $(BUILD)/3_1_place_gp.odb --stage placed --scan
