@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something.
+Timing is at the slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and 0.25 ns of setup uncertainty, and hold at the fast corner.
+Until routing, parasitics are estimated from placement, so the figures are estimates.
+A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first synthesis, ``STRANDS = 4`` (first synthesis record)
+     - lanes, calibration, tracking, registers
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,047,742 without buffers
+   * - ``STRANDS = 2`` (first synthesis record)
+     - STRANDS set to 2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 826,036 without buffers
+   * - first placement on the floorplan (camera input record)
+     - STRANDS set to 2
+     - detailed placement
+     - -1.27
+     - -62.81
+     - -
+     - -
+     - -
+     - about 1,031,000
+   * - camera inputs registered (camera input record)
+     - camera inputs registered
+     - detailed placement
+     - +0.064
+     - 0
+     - -0.205 (before the clock tree)
+     - -
+     - -
+     - 1,046,014
