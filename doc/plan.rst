@@ -412,6 +412,11 @@ The floorplan script solves the same equation with the synthesized area.
 Our floorplan check binds the 52% over the core less the keep-out.
 Sign-off's utilisation_pct counts the whole core and is reported beside it, about 1.2 points lower at this outline.
 
+The synthesized design is larger than the estimate.
+The floorplan counts each register at the area of its scan flop, since scan replacement comes before the power grid, and at commit 8f01e5c it finds 986,351 um^2 of cells.
+That gives a die of 2,461.44 x 1,538.46 um (1.5999:1), a keep-out of 307.69 um and 52.30% over the core less the keep-out (51.05% over the whole core), as the floorplan check prints them.
+The sections below keep the estimate's figures, and the bands and columns scale with the height.
+
 Lane bands
 ~~~~~~~~~~
 
