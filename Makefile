@@ -35,7 +35,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_route.odb
+route: $(BUILD)/5_2_route_repair.odb
 final: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN)_fast.lib
 
@@ -66,7 +66,10 @@ $(BUILD)/4_cts.stamp: $(BUILD)/3_place.stamp FORCE
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.stamp FORCE
+$(BUILD)/5_2_route_repair.stamp: $(BUILD)/5_route.stamp FORCE
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl)
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl)
 
 # SRAM views
@@ -99,11 +102,16 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp | $(BUILD)/3_place.odb
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp | $(BUILD)/4_cts.odb
 	$(call run,flow/route.tcl,$(BUILD)/logs/5_route.log)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp | $(BUILD)/5_route.odb
+$(BUILD)/5_2_route_repair.odb: $(BUILD)/5_2_route_repair.stamp | $(BUILD)/5_route.odb
+	$(call run,flow/route_repair.tcl,$(BUILD)/logs/5_2_route_repair.log)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp | $(BUILD)/5_2_route_repair.odb
 	$(call run,flow/final.tcl,$(BUILD)/logs/6_final.log)
 
 # The KLayout technology is written with absolute LEF paths, since a relative one counts
-# from the DEF's folder and the GDS would lose its vias with only a warning.
+# from the DEF's folder and the GDS would lose its vias with only a warning. The SRAM's LEF
+# names bit-cell placeholders that its GDS leaves empty, as the platform notes.
+$(BUILD)/6_final.gds: export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(BUILD)/klayout.lyt \

@@ -2,13 +2,25 @@
 source flow/lib.tcl
 
 read_corner_libraries
-read_db $build/5_route.odb
+read_db $build/5_2_route_repair.odb
 set ::clock_tree_built 1
 read_constraints func
 
 if {![design_is_routed]} {
   error "final: the design has unrouted nets"
 }
-finish_stage 6_final
+global_connect
+check_supplies
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells] $build/6_final.v
+write_verilog -remove_cells $fill_cells $build/6_final.v
+
+# Figures on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_stage 6_final

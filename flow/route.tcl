@@ -1,4 +1,4 @@
-# Stage 5: global route with repair, antennas, fill and detailed route
+# Stage 5: global route with repair, detailed route, antennas and fill
 source flow/lib.tcl
 
 read_corner_libraries
@@ -8,15 +8,16 @@ read_constraints func
 set_dont_use $dont_use
 
 # Global route
-# Metal2 and Metal3 are kept emptier than the layers above, which took detailed routing on
-# this kit to under half the time of an even adjustment.
+# Metal2 and Metal3 are kept a little emptier than the layers above. At 0.65 and 0.5 the
+# lanes' east ends overflowed, and the detailed router then refused the antenna round's
+# congested guides (DRT-0352).
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-# A few gcells overflow where the lanes' nets squeeze past the SRAM rows' east end and
-# through the spines. The detailed router clears those, so global routing may end with them.
+# A gcell or two can overflow where the lanes' nets pass the SRAM rows' east end, and the
+# detailed router clears those, so global routing may end with them.
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt \
   -allow_congestion -verbose
 
@@ -34,17 +35,12 @@ global_connect
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt \
   -allow_congestion -verbose
 
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 
-# Fill goes in before detailed routing, without decap cells, which break the kit's rule M1.b.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # Detailed route
+# Antennas are repaired on the detailed routes, since on the global routes each round took
+# over ten minutes of incremental routing here.
 detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -53,4 +49,8 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $build/reports/antennas.txt
+
+# Fill without decap cells, which break the kit's rule M1.b
+filler_placement $fill_cells
+check_placement -verbose
 finish_stage 5_route

@@ -1,10 +1,14 @@
 include = "signoff/kutno_edg.limits.toml"
 design = "design.json"
 
+# The flow's build folder; make signoff uses the default
+[vars]
+build = "build/kutno_edg"
+
 [files]
-synth = "build/kutno_edg/1_synth.v"
-odb = "build/kutno_edg/6_final.odb"
-gds = "build/kutno_edg/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
