@@ -54,3 +54,12 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - 1,046,014
+   * - first route (first routed database record)
+     - camera inputs registered
+     - routed, GDS
+     - -2.93 (sign-off, table-access paths)
+     - 65.97 over 79 endpoints
+     - -0.18 (sign-off, fast)
+     - 0 after global route repair
+     - 0 router violations, 0 antennas
+     - 1,216,112

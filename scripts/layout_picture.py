@@ -30,13 +30,12 @@ view.load_layout(args.layout, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# The lower metals hide the floorplan at this scale
-hidden = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "8/", "10/", "19/", "29/", "30/", "49/", "66/")
+# Only the upper metals and the grid show the floorplan at this scale
+shown = ("Metal4", "Metal5", "TopMetal1", "50/0", "67/0", "126/0", "30/0")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source.startswith(hidden):
-        properties.visible = False
+    properties.visible = properties.source.startswith(shown)
     layer.next()
 
 view.set_config("background-color", "#ffffff")

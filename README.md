@@ -6,17 +6,18 @@ Every lane corrects its pixels against a flat-field table held in two 512x64 SRA
 One shared unit maps the edges to 0.1 um through a cubic calibration per camera, and a tracking unit pairs them into shadows, follows up to `STRANDS` strands per camera (2 in this release) from line to line, and sends one record per camera line on a 64-bit AXI4-Stream.
 Configuration and table loads come in over APB on their own clock.
 
-![Placed layout: three SRAM bands with their lane strips, the east column and the keep-out at the north-east corner](runs/layout.png)
+![Routed layout (Metal3 to TopMetal1): three SRAM bands with their lane strips, the east column and the empty keep-out at the north-east corner](runs/layout.png)
 
 ## Targets and results
 
-The design is **not signed off**: it has been taken through placement on the designed floorplan, and no routed database exists yet.
+The design is **not signed off**. A first routed database exists, and sign-off fails on its slack, electrical and clock checks (the table-access nets across the die, and one clock branch); the open items are in `signoff/pending`.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 Timing before routing rests on parasitics estimated from placement, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | WNS +0.064 ns, TNS 0 after detailed placement (estimate) | camera input record, commit 8f01e5c |
+| Core clock, slow corner with OCV | 8.333 ns | routed: setup -2.93 ns on 79 table-access endpoints, everything else met; after detailed placement WNS +0.064 ns (estimate) | first routed database record; camera input record |
+| Hold, fast corner | met | routed: -0.18 ns on 43 table-access endpoints | first routed database record |
 | Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | in the SDCs; `signoff run --early` passes `sdc`, `constrained` and `exceptions` in both modes at every corner | CI, commit 8f01e5c |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
@@ -26,8 +27,9 @@ Timing before routing rests on parasitics estimated from placement, so those fig
 | Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through every flop, 102 clock gates | floorplan check; scan shift simulation on a placed netlist |
 | Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 after placement; not yet measured after routing | slice check on the placed database |
 | Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers, 55,363 placed | first synthesis record |
-| Static IR drop | 3% per rail | not measured | |
-| Setup and hold at both corners after routing, DRC, LVS | sign-off | not run | |
+| Routing, antennas, grid, macros, power | sign-off | passed on the first routed database | first routed database record |
+| Structure, crossings, equivalence | sign-off | passed | first routed database record |
+| Static IR drop, DRC, LVS, gate-level simulation | 3% per rail; no violation | not finished | |
 
 ## Verification
 
