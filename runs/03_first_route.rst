@@ -56,14 +56,14 @@ The clock misses are at lane 2's camera interface, whose registers sit on a long
      - parasitics, corners, constrained, exceptions, sdc
      - slack, electrical, clocks
    * - layout
-     - placement, macros, grid, routing, antenna, power
-     - none so far; ir was still running when this record was written
+     - placement, macros, grid, routing, antenna, power (86.6 mW on the workload), ir (0.09%, 1.1 mV, fed over the TopMetal1 straps that are the block's supply pins)
+     - none
    * - logic
-     - size, structure, crossings and equiv (after the allowances, crossing entries and the inserted scan of the configuration were added)
-     - none; rtl was still running when this record was written
+     - size, structure, crossings, equiv and rtl (after the allowances, crossing entries and the inserted scan of the configuration were added)
+     - none
    * - decks
      - not finished when this record was written
      -
 
 The layout group's routing check found no violation, no open and no short.
-DRC, LVS, IR drop, the comparison with the RTL, gate-level simulation and the project's own checks on the routed database were not finished in this run, so they are not signed off and have no figure yet.
+DRC, LVS, gate-level simulation and the project's own checks on the routed database were not finished in this run, so they are not signed off and have no figure yet.

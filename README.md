@@ -27,9 +27,10 @@ Timing before routing rests on parasitics estimated from placement, so those fig
 | Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through every flop, 102 clock gates | floorplan check; scan shift simulation on a placed netlist |
 | Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 after placement; not yet measured after routing | slice check on the placed database |
 | Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers, 55,363 placed | first synthesis record |
-| Routing, antennas, grid, macros, power | sign-off | passed on the first routed database | first routed database record |
-| Structure, crossings, equivalence | sign-off | passed | first routed database record |
-| Static IR drop, DRC, LVS, gate-level simulation | 3% per rail; no violation | not finished | |
+| Static IR drop | 3% per rail | 0.09% (1.1 mV) at 86.6 mW, fed over the block's TopMetal1 supply pins | first routed database record |
+| Routing, antennas, grid, macros | sign-off | passed on the first routed database | first routed database record |
+| Structure, crossings, equivalence with the synthesized netlist and the RTL | sign-off | passed | first routed database record |
+| DRC, LVS, gate-level simulation | no violation | not finished | |
 
 ## Verification
 
