@@ -66,4 +66,6 @@ The clock misses are at lane 2's camera interface, whose registers sit on a long
      -
 
 The layout group's routing check found no violation, no open and no short.
-DRC, LVS, gate-level simulation and the project's own checks on the routed database were not finished in this run, so they are not signed off and have no figure yet.
+On the routed database the project's slice check finds all 1,989 bit-slice registers within 5 um of their sites (100%), and the floorplan check passes its 34 rules, with 58.66% of the core less the keep-out used (57.27% of the whole core).
+The site file that the slice check read came from a later rerun of the floorplan stage on the same RTL and floorplan scripts, in which only the global-routing layer adjustments of the flow settings had changed.
+DRC, LVS, gate-level simulation and the scan shift simulation on the routed netlist were not finished in this run, so they are not signed off and have no figure yet.

@@ -25,7 +25,7 @@ Timing before routing rests on parasitics estimated from placement, so those fig
 | Keep-out | north-east square, a fifth of the height | 307.69 um, empty of cells, rows, wires and grid | floorplan check |
 | Pin edges, layers | cameras west, records east, APB and clocks south; signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check |
 | Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through every flop, 102 clock gates | floorplan check; scan shift simulation on a placed netlist |
-| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 after placement; not yet measured after routing | slice check on the placed database |
+| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 on the first routed database | first routed database record |
 | Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers, 55,363 placed | first synthesis record |
 | Static IR drop | 3% per rail | 0.09% (1.1 mV) at 86.6 mW, fed over the block's TopMetal1 supply pins | first routed database record |
 | Routing, antennas, grid, macros | sign-off | passed on the first routed database | first routed database record |
