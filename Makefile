@@ -67,7 +67,7 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)
 
 $(BUILD)/5_2_route_repair.stamp: $(BUILD)/5_route.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl)

@@ -9,11 +9,11 @@ set_dont_use $dont_use
 
 # The estimates behind the global-route repair missed long detoured nets by up to 2 ns at the
 # slow corner, so timing is repaired once more on the routed wires.
+exec env DATABASE=$build/5_route.odb SPEF=$build/5_route.spef \
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_routed.spef
+  read_spef -corner $corner $build/5_route.spef
 }
 report_stage 5_2_before_repair
 
@@ -34,10 +34,12 @@ proc net_pins {} {
   return $pins
 }
 
+# Sign-off extracts with the same rules and adds 12% of capacitance at the slow corner, and a
+# changed net is only estimated here, so slew, capacitance and setup are repaired with margin.
 set before [net_pins]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose
@@ -59,6 +61,12 @@ puts "route repair: $rerouted nets to reroute"
 global_route -end_incremental
 
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+  incr rounds
+}
 check_antennas -report_file $build/reports/5_2_antennas.txt
 
 filler_placement $fill_cells

@@ -35,7 +35,8 @@ opt
 
 setundef -zero
 
-# The default ABC script gave slow logic on this kit, so we use the one that maps for delay with area recovery.
+# ABC's area script maps for delay with area recovery. The default script leaves slower logic on
+# this kit.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"

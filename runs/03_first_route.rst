@@ -69,3 +69,12 @@ The layout group's routing check found no violation, no open and no short.
 On the routed database the project's slice check finds all 1,989 bit-slice registers within 5 um of their sites (100%), and the floorplan check passes its 34 rules, with 58.66% of the core less the keep-out used (57.27% of the whole core).
 The site file that the slice check read came from a later rerun of the floorplan stage on the same RTL and floorplan scripts, in which only the global-routing layer adjustments of the flow settings had changed.
 DRC, LVS, gate-level simulation and the scan shift simulation on the routed netlist were not finished in this run, so they are not signed off and have no figure yet.
+
+Route repair on extracted parasitics
+------------------------------------
+
+A later run on the same RTL added the second routing stage: the routed database is extracted in a session of its own (extraction in the routing session left a wire that stopped the router, DRT-1010), timing is repaired on those parasitics with a 0.3 ns setup margin and 30% slew and 20% capacitance margins, and only the nets whose pins changed are routed again.
+Global-route layer adjustments of 0.5 on Metal2 and 0.3 on Metal3 (from 0.65 and 0.5) took the overflow from 25 to 76 gcells down to 0, without which the router refused the antenna round (DRT-0352).
+``signoff run --only timing`` on that database read setup -0.748 ns at the slow corner on 5 endpoints (-1.11 ns in all) and hold +0.014 ns at the fast corner, with 23 pins over the slew limit and 12 over capacitance on the table-access nets.
+The remaining setup miss (``u_camif.beat_count`` to ``u_ffc.sram_enable`` in lane 2) and the clock-pin slew of 844 ps and port skew of 0.79 ns come from one leaf clock buffer of lane 2's camera interface, which the tree builder placed across the SRAM row, about 750 um from its sinks.
+That database was not taken through the other sign-off groups, and the pending rows keep the figures of the first routed run.
