@@ -35,7 +35,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_2_route_repair.odb
+route: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN)_fast.lib
 
@@ -61,7 +61,7 @@ $(BUILD)/3_place.stamp: $(BUILD)/3_1_place_gp.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/place.tcl)
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/kutno_edg/clock.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/kutno_edg/clock.tcl flow/kutno_edg/clock_local.tcl)
 
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)
@@ -69,7 +69,10 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 $(BUILD)/5_2_route_repair.stamp: $(BUILD)/5_route.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl)
 
 # SRAM views
@@ -105,7 +108,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp | $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route_repair.odb: $(BUILD)/5_2_route_repair.stamp | $(BUILD)/5_route.odb
 	$(call run,flow/route_repair.tcl,$(BUILD)/logs/5_2_route_repair.log)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp | $(BUILD)/5_2_route_repair.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp | $(BUILD)/5_2_route_repair.odb
+	export REPAIR_IN=5_2_route_repair REPAIR_OUT=5_3_eco; $(call run,flow/route_repair.tcl,$(BUILD)/logs/5_3_eco.log)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp | $(BUILD)/5_3_eco.odb
 	$(call run,flow/final.tcl,$(BUILD)/logs/6_final.log)
 
 # The KLayout technology is written with absolute LEF paths, since a relative one counts
@@ -148,15 +154,25 @@ model:
 	python3 -m pytest model
 
 # The full run from a clean checkout to GDS, then sign-off and the project's own checks.
-# Each own check is one line of the recipe below and fails the run on a miss.
+# Every step runs, each own check fails on a miss, and the run fails at the end if any step
+# failed, so that one run gives every figure.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
-	python3 scripts/check_floorplan.py --db $(BUILD)/6_final.odb --stage placed --scan
-	python3 scripts/check_slices.py --sites $(BUILD)/slice_sites.tsv --db $(BUILD)/6_final.odb
-	python3 scripts/scan_shift/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/reports/scan_chains.txt
-	python3 scripts/four_state.py --netlist $(BUILD)/6_final.v
+	status=0; \
+	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	step signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT); \
+	step python3 scripts/check_floorplan.py --db $(BUILD)/6_final.odb --stage placed --scan; \
+	step python3 scripts/check_slices.py --sites $(BUILD)/slice_sites.tsv --db $(BUILD)/6_final.odb; \
+	step python3 scripts/scan_shift/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/reports/scan_chains.txt; \
+	step python3 scripts/four_state.py --netlist $(BUILD)/6_final.v --work build/tests/four_state_final; \
+	for mode in func shift; do for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  step env MODE=$$mode CORNER=$${corner%%:*} DATABASE=$(BUILD)/6_final.odb \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef OUT=$(BUILD)/clock_figures \
+	    openroad -exit -no_init scripts/clock_figures.tcl; \
+	done; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

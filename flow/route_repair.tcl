@@ -1,21 +1,27 @@
-# Stage 5, second part: repair on extracted parasitics and an incremental route of what changed
+# Stage 5, second and third parts: repair on extracted parasitics and an incremental route of
+# what changed. The second part repairs the routed database, and the third (the ECO) runs the
+# same round once more on the second's result, to fix what the first round's estimated wires
+# for the changed nets left.
 source flow/lib.tcl
 
+set stage_in [expr {[info exists ::env(REPAIR_IN)] ? $::env(REPAIR_IN) : "5_route"}]
+set stage_out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "5_2_route_repair"}]
+
 read_corner_libraries
-read_db $build/5_route.odb
+read_db $build/$stage_in.odb
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 
 # The estimates behind the global-route repair missed long detoured nets by up to 2 ns at the
 # slow corner, so timing is repaired once more on the routed wires.
-exec env DATABASE=$build/5_route.odb SPEF=$build/5_route.spef \
+exec env DATABASE=$build/$stage_in.odb SPEF=$build/$stage_in.spef \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 remove_fillers
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/$stage_in.spef
 }
-report_stage 5_2_before_repair
+report_stage ${stage_out}_before
 
 # A net is rerouted when any of its pins is new, gone or moved.
 proc net_pins {} {
@@ -41,6 +47,9 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
+# Hold buffers are weak and some drive long table nets: the first repair run left capacitance
+# over the limit on two of them and slew over it on SRAM data pins, so the nets are mended again.
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 global_connect
@@ -60,15 +69,15 @@ dict for {name entries} [net_pins] {
 puts "route repair: $rerouted nets to reroute"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${stage_out}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/${stage_out}_drc.rpt -verbose 1
   incr rounds
 }
-check_antennas -report_file $build/reports/5_2_antennas.txt
+check_antennas -report_file $build/reports/${stage_out}_antennas.txt
 
 filler_placement $fill_cells
 check_placement -verbose
-finish_stage 5_2_route_repair
+finish_stage $stage_out

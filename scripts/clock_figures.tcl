@@ -21,8 +21,12 @@ read_sdc [dict get $mode_sdc $mode]
 source $platform/setRC.tcl
 
 # Parasitics
-if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-  set spef [file join $::env(SPEF_DIR) $corner.spef]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set spef $::env(SPEF)
+  if {![file exists $spef]} {
+    puts "clock_figures $mode $corner: FAIL, no parasitics file $spef"
+    exit 1
+  }
   read_spef $spef
   set parasitics "from $spef"
 } else {
