@@ -94,6 +94,45 @@ proc connect_chain {flops scan_in scan_out} {
   }
 }
 
+# A flop without a reset has its RESET_B tied high.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A chain's last flop drives its scan_out port, which must be known after reset in every
+# mode. The first routed run's pclk chain ended on a flop of the APB crossing's held bundle,
+# which has no reset, and left scan_out[8] unknown in the four-state simulation. Where the
+# last flop has no reset, the nearest flop before it that has one, and is no synchronizer
+# stage, moves to the end.
+proc end_on_reset {flops followers firsts} {
+  set last [lindex $flops end]
+  if {[has_reset $last]} {
+    return $flops
+  }
+  for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $flops $i]
+    set name [$inst getName]
+    if {[has_reset $inst] && ![dict exists $followers $name] && ![dict exists $firsts $name]} {
+      puts "scan: [$inst getName] moves to the end of its chain, after [$last getName], which has no reset"
+      return [concat [lreplace $flops $i $i] [list $inst]]
+    }
+  }
+  error "scan: no flop with a reset to end the chain that ends on [$last getName]"
+}
+
 # Stitches the chains of each clock by placement. A synchronizer's first stage is always
 # followed by its second, so no chain ends on a first stage and no other flop reads it.
 proc stitch_scan_chains {domains first_stages report} {
@@ -140,6 +179,7 @@ proc stitch_scan_chains {domains first_stages report} {
     }
     set flop_count 0
     foreach flops [order_chains [dict get $units $clock] $count] {
+      set flops [end_on_reset $flops $followers $firsts]
       connect_chain $flops "scan_in\[$index\]" "scan_out\[$index\]"
       puts $file "chain $index $clock [llength $flops]"
       foreach inst $flops {
