@@ -7,12 +7,13 @@ It takes two 12-bit pixels per clock from each camera, corrects them against a f
 
 The block is one flat level, ``kutno_edg``, in IHP SG13G2 at 120 MHz, with about 31,000 placed cells and six 512x64 SRAMs.
 We keep it flat because at this size one level fits the flow, and a single level needs no split of the port and IR-drop budgets.
+Since the level is flat, flat timing is the level's own timing: the sign-off run's setup, hold and clock figures on the routed block are the flat figures, and no separate flat timing run exists.
 The three lanes are regions of one floorplan rather than hardened copies.
 
 The ports, registers and processing rules are specified in *Kutno-EDG interface*, and this plan describes how the block implements them.
 Where the two differ, the interface specification applies.
-``STRANDS`` is set in the package ``edg_pkg`` (4 now, 2 to 6 accepted) and sizes the tracking state, ``EDGES_PER_LINE = 4 * STRANDS`` and the record length of ``1 + STRANDS`` beats.
-Figures below are for ``STRANDS = 4`` unless a range is given.
+``STRANDS`` is set in the package ``edg_pkg`` (2 in this release, 2 to 6 accepted) and sizes the tracking state, ``EDGES_PER_LINE = 4 * STRANDS`` and the record length of ``1 + STRANDS`` beats.
+Figures below were worked out at ``STRANDS = 4``, the plan's first value, unless a range is given; the first synthesis set it to 2 (see the first synthesis record in the runs).
 
 Data flow
 ---------
@@ -413,9 +414,40 @@ Our floorplan check binds the 52% over the core less the keep-out.
 Sign-off's utilisation_pct counts the whole core and is reported beside it, about 1.2 points lower at this outline.
 
 The synthesized design is larger than the estimate.
-The floorplan counts each register at the area of its scan flop, since scan replacement comes before the power grid, and at commit 8f01e5c it finds 986,351 um^2 of cells.
-That gives a die of 2,461.44 x 1,538.46 um (1.5999:1), a keep-out of 307.69 um and 52.30% over the core less the keep-out (51.05% over the whole core), as the floorplan check prints them.
+The floorplan counts each register at the area of its scan flop, since scan replacement comes before the power grid, and at commit 8f01e5c it found 986,351 um^2 of cells.
+That gave a die of 2,461.44 x 1,538.46 um (1.5999:1), a keep-out of 307.69 um and 52.30% over the core less the keep-out (51.05% over the whole core), as the floorplan check printed them.
 The sections below keep the estimate's figures, and the bands and columns scale with the height.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a13120c, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
+The frozen RTL's figures, from the full sign-off run recorded in the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells, without the buffers that ABC adds
+     - 46,856 cells, 830,227 um^2, and six SRAMs
+   * - synthesized cells with ABC's buffers, which placement removes
+     - 97,032 cells, 1,252,451 um^2
+   * - cell area that the floorplan script sizes the die for, each register at its scan flop's area
+     - 976,633 um^2, with 900,614 um^2 of SRAMs
+   * - cell area of the floorplan stage, as the floorplan check counts it
+     - 986,351 um^2, as at commit 8f01e5c
+   * - die at 1.6:1
+     - 2,461.44 x 1,538.46 um (1.5999:1)
+   * - core
+     - 2,438.40 x 1,515.78 um, from (11.52, 11.34) to (2,449.92, 1,527.12) um
+   * - keep-out at the north-east corner
+     - 308.16 x 309.96 um, a fifth of the height (307.69 um) grown to the site and row grid
+   * - starting utilization, as the floorplan check prints it
+     - 52.30% over the core less the keep-out, 51.05% over the whole core
+
+The floorplan script sizes the die on its own count of the cells and prints 52.0% (50.8% over the whole core); the floorplan check counts the cells that the floorplan stage has placed in the design, and its figure is the one that the check binds.
 
 Lane bands
 ~~~~~~~~~~
@@ -673,6 +705,10 @@ The SRAM clock pins are sinks of the same tree as the registers, balanced to arr
 An early SRAM clock gives ``A_DOUT`` more time to reach the word register and also eases the hold of the address and data pins, while the registers that drive those pins sit close enough to keep their setup.
 The design's fanout limit is eight, and the clock tree is built to it with sg13g2_buf_8 and sg13g2_buf_16, a buffer every 100 um or so along the trunk.
 ``pclk`` has a small tree of its own in the south-east.
+
+The tree builder places its branch buffers in the channels between the SRAM rows, and on the first routed database some of its nets reached registers up to 770 um away with no buffer between: the registers of lane 2's camera interface saw 844 ps of clock slew at the typical corner and arrived 0.79 ns after the mean of the port registers.
+After the tree is built, every sink that lies more than 200 um from its net's driver therefore gets an sg13g2_buf_8 beside it, shared with up to seven other far sinks of the same net.
+On that run's placed database this took the worst register clock-pin slew from 408 ps to 122 ps at the slow corner with 205 buffers, and left setup and hold before repair as they were.
 
 Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.
 A lane's gate is open while its active enable or the enable about to be applied is 1, while it has a line in flight, or during a table access.
