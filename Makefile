@@ -73,7 +73,7 @@ $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl flow/extract.tcl)
 
 # SRAM views
 # The kit gives A_DOUT a max_capacitance of 6.4e-14 pF, which is 64 fF written in farads,

@@ -20,10 +20,10 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
-# Figures on extracted parasitics
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
+# Figures on extracted parasitics, each corner with sign-off's capacitance factor
+exec env DATABASE=$build/6_final.odb SPEF_PREFIX=$build/6_final \
+  openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/6_final_$corner.spef
 }
 report_stage 6_final

@@ -15,13 +15,68 @@ set_dont_use $dont_use
 
 # The estimates behind the global-route repair missed long detoured nets by up to 2 ns at the
 # slow corner, so timing is repaired once more on the routed wires.
-exec env DATABASE=$build/$stage_in.odb SPEF=$build/$stage_in.spef \
+# Each corner reads the capacitance that sign-off gives it: the extraction rules are nominal,
+# and sign-off takes 1.12 and 0.88 times their capacitance at the slow and fast corners. With
+# nominal parasitics the first full run's repair saw +0.076 ns where sign-off read -0.171 ns,
+# and left 13 pins over the slew limit and 6 over capacitance.
+exec env DATABASE=$build/$stage_in.odb SPEF_PREFIX=$build/$stage_in \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 remove_fillers
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/$stage_in.spef
+  read_spef -corner $corner $build/${stage_in}_$corner.spef
 }
 report_stage ${stage_out}_before
+
+# Scan ports
+# Stitching joins each scan input and output straight to a flop, and sign-off wants a buffer
+# between every port and the logic: the first full run had 8 scan ports without one. Each
+# such port gets a buffer at its pin, which legalization moves into the core.
+proc buffer_scan_ports {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master port_buffer_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block port_buffer_${count}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [$net getITerms]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $bterm disconnect
+      $bterm connect $new_net
+    }
+    incr count
+  }
+  puts "route repair: $count scan ports buffered"
+}
+
 
 # A net is rerouted when any of its pins is new, gone or moved.
 proc net_pins {} {
@@ -44,6 +99,7 @@ proc net_pins {} {
 # changed net is only estimated here, so slew, capacitance and setup are repaired with margin.
 set before [net_pins]
 global_route -start_incremental
+buffer_scan_ports sg13g2_buf_2
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
