@@ -31,7 +31,7 @@ report_stage ${stage_out}_before
 # Stitching joins each scan input and output straight to a flop, and sign-off wants a buffer
 # between every port and the logic: the first full run had 8 scan ports without one. Each
 # such port gets a buffer at its pin, which legalization moves into the core.
-proc buffer_scan_ports {cell} {
+proc buffer_scan_ports {cell stage} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set core [$block getCoreArea]
@@ -41,10 +41,12 @@ proc buffer_scan_ports {cell} {
     if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
       continue
     }
+    # A buffer or a hold repair's delay cell alone on the port's net is its buffer.
     set net [$bterm getNet]
     set buffered 1
     foreach iterm [$net getITerms] {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+          && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
         set buffered 0
       }
     }
@@ -54,10 +56,13 @@ proc buffer_scan_ports {cell} {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set buffer [odb::dbInst_create $block $master port_buffer_$count]
+    set buffer [odb::dbInst_create $block $master port_buffer_${stage}_$count]
+    if {$buffer eq "NULL"} {
+      error "route repair: no new buffer for $name"
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block port_buffer_${count}_net]
+    set new_net [odb::dbNet_create $block port_buffer_${stage}_${count}_net]
     if {[$bterm getIoType] eq "INPUT"} {
       set loads [$net getITerms]
       [$buffer findITerm A] connect $net
@@ -99,7 +104,7 @@ proc net_pins {} {
 # changed net is only estimated here, so slew, capacitance and setup are repaired with margin.
 set before [net_pins]
 global_route -start_incremental
-buffer_scan_ports sg13g2_buf_2
+buffer_scan_ports sg13g2_buf_2 $stage_out
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
