@@ -100,11 +100,88 @@ proc net_pins {} {
   return $pins
 }
 
+# SRAM pins
+# The first full runs left SRAM pins over their limits where a lane's logic sits on the far side
+# of its SRAM row: 0.94 ns of slew on an address pin (limit 0.595 at the slow corner) and 77 fF
+# on read-data pins (limit 64). repair_design judges a net at its driver, so the slew that the
+# long wire adds at the SRAM pin stays. Each SRAM input over 70% of its slew limit and each
+# SRAM output whose net is over 80% of its capacitance limit, on the extracted parasitics, gets
+# a buffer beside the pin.
+proc buffer_sram_pins {macro slew_limit_ns cap_limit_ff cell stage} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach sta_cell [get_cells -filter "ref_name == $macro"] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $sta_cell]]]
+    if {$inst eq "NULL"} {
+      error "route repair: no instance [get_full_name $sta_cell] in the database"
+    }
+    foreach pin [get_pins -of_objects $sta_cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        if {[get_property $pin slew_max] <= 0.7 * $slew_limit_ns} {
+          continue
+        }
+      } elseif {$direction eq "output"} {
+        if {[sta::Net_capacitance $net [sta::cmd_scene] max] <= 0.8e-15 * $cap_limit_ff} {
+          continue
+        }
+      } else {
+        continue
+      }
+      set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      set old_net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set buffer [odb::dbInst_create $block $master sram_buffer_${stage}_$count]
+      if {$buffer eq "NULL"} {
+        error "route repair: no new buffer for [get_full_name $pin]"
+      }
+      # The pins are on the macro's south edge, so the buffer starts just below it, and
+      # legalization moves it into the nearest free site.
+      $buffer setLocation $x [expr {$y - [$master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block sram_buffer_${stage}_${count}_net]
+      if {$direction eq "input"} {
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $new_net
+        $iterm disconnect
+        $iterm connect $new_net
+      } else {
+        set loads {}
+        foreach other [$old_net getITerms] {
+          if {$other ne $iterm} {
+            lappend loads $other
+          }
+        }
+        foreach other $loads {
+          $other disconnect
+          $other connect $new_net
+        }
+        foreach bterm [$old_net getBTerms] {
+          $bterm disconnect
+          $bterm connect $new_net
+        }
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $new_net
+      }
+      puts [format "route repair: buffer beside %s" [get_full_name $pin]]
+      incr count
+    }
+  }
+  puts "route repair: $count SRAM pins buffered"
+}
+
 # Sign-off extracts with the same rules and adds 12% of capacitance at the slow corner, and a
 # changed net is only estimated here, so slew, capacitance and setup are repaired with margin.
 set before [net_pins]
 global_route -start_incremental
 buffer_scan_ports sg13g2_buf_2 $stage_out
+# The SRAM's Liberty at the slow corner: 0.5952 ns on its inputs, 64 fF on its outputs.
+buffer_sram_pins $sram 0.5952 64 sg13g2_buf_4 $stage_out
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
