@@ -41,16 +41,18 @@ proc buffer_scan_ports {cell stage} {
     if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
       continue
     }
-    # A buffer or a hold repair's delay cell alone on the port's net is its buffer.
+    # A buffer or a hold repair's delay cell alone on the port's net is its buffer; antenna
+    # diodes on the net do not count.
     set net [$bterm getNet]
-    set buffered 1
+    set cells {}
     foreach iterm [$net getITerms] {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-          && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 0
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_antenna* $master_name]} {
+        lappend cells $master_name
       }
     }
-    if {$buffered && [llength [$net getITerms]] == 1} {
+    if {[llength $cells] == 1 && ([string match sg13g2_buf_* [lindex $cells 0]]
+                                  || [string match sg13g2_dlygate* [lindex $cells 0]])} {
       continue
     }
     set box [$bterm getBBox]
@@ -72,10 +74,16 @@ proc buffer_scan_ports {cell stage} {
         $iterm connect $new_net
       }
     } else {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $new_net
-      $bterm disconnect
-      $bterm connect $new_net
+      # The port keeps its net, whose name the netlist gives the port: the driver and the
+      # other loads move to the new net. Moving the port instead left a net of the port's
+      # name inside the netlist, which merged it with the port (a loop and two drivers).
+      set others [$net getITerms]
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $new_net
+      [$buffer findITerm X] connect $net
     }
     incr count
   }
@@ -135,6 +143,9 @@ proc buffer_sram_pins {macro slew_limit_ns cap_limit_ff cell stage} {
       }
       set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
       set old_net [$iterm getNet]
+      if {[llength [$old_net getBTerms]]} {
+        error "route repair: [get_full_name $pin] is on a port's net"
+      }
       lassign [$iterm getAvgXY] found x y
       set buffer [odb::dbInst_create $block $master sram_buffer_${stage}_$count]
       if {$buffer eq "NULL"} {
@@ -160,10 +171,6 @@ proc buffer_sram_pins {macro slew_limit_ns cap_limit_ff cell stage} {
         foreach other $loads {
           $other disconnect
           $other connect $new_net
-        }
-        foreach bterm [$old_net getBTerms] {
-          $bterm disconnect
-          $bterm connect $new_net
         }
         [$buffer findITerm A] connect $old_net
         [$buffer findITerm X] connect $new_net
