@@ -63,3 +63,21 @@ A dash means the stage did not produce the figure.
      - 0 after global route repair
      - 0 router violations, 0 antennas
      - 1,216,112
+   * - first full sign-off run from a clean checkout (fourth record)
+     - frozen at a13120c
+     - routed, GDS, sign-off
+     - -0.171 (sign-off, ``rec_tready`` into the record skid register)
+     - 0.66 over 9 endpoints
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations, 0 antennas; sign-off DRC not finished
+     - 1,229,104
+   * - repair rounds at sign-off's capacitance, port and SRAM pin buffers (fifth record)
+     - frozen at a13120c
+     - routed, GDS, sign-off
+     - +0.228 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; sign-off DRC RESULTS_LATER
+     - 1,228,126

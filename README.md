@@ -6,31 +6,40 @@ Every lane corrects its pixels against a flat-field table held in two 512x64 SRA
 One shared unit maps the edges to 0.1 um through a cubic calibration per camera, and a tracking unit pairs them into shadows, follows up to `STRANDS` strands per camera (2 in this release) from line to line, and sends one record per camera line on a 64-bit AXI4-Stream.
 Configuration and table loads come in over APB on their own clock.
 
-![Routed layout (Metal3 to TopMetal1): three SRAM bands with their lane strips, the east column and the empty keep-out at the north-east corner](runs/layout.png)
+![Routed layout of the fifth run record (Metal3 to TopMetal1): three SRAM bands with their lane strips, the east column and the empty keep-out at the north-east corner](runs/layout.png)
 
 ## Targets and results
 
-The design is **not signed off**. A first routed database exists, and sign-off fails on its slack, electrical and clock checks (the table-access nets across the die, and one clock branch); the open items are in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze).
+The best routed database so far (fifth run record) passes sign-off's slack, structure, equivalence, gate-level simulation, crossings, placement, routing, antenna, grid and power checks, among others, and is open on electrical (8 pins over the slew limit on four nets that cross lane 2's SRAM row, and 1 over capacitance on a table write-data net) and clocks (port skew 0.88 ns at lane 2's camera interface against 0.5); both are in `signoff/pending` with their figures.
+Sign-off's DRC on the full-size layout had not finished when the runs were recorded, so it has no figure yet.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
-Timing before routing rests on parasitics estimated from placement, so those figures are estimates.
+The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | routed: setup -2.93 ns on 79 table-access endpoints, everything else met; after detailed placement WNS +0.064 ns (estimate) | first routed database record; camera input record |
-| Hold, fast corner | met | routed: -0.18 ns on 43 table-access endpoints | first routed database record |
-| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | in the SDCs; `signoff run --early` passes `sdc`, `constrained` and `exceptions` in both modes at every corner | CI, commit 8f01e5c |
+| Core clock, slow corner with OCV | 8.333 ns | setup +0.228 ns (sign-off, `func`); `shift` +4.695 ns | fifth run record |
+| Hold, fast corner | met | +0.050 ns (sign-off) | fifth run record |
+| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | fifth run record |
+| Port skew | port registers within 0.5 ns of their mean | 0.88 ns at the slow corner, 27 of 207 over, lane 2's camera interface (open) | fifth run record |
+| Clock-pin slew | 150 ps at the typical corner | passes; 202 ps worst at the slow corner, where no limit applies | fifth run record |
+| Clock insertion delay and skew | figures | `clk` 4.006 to 5.212 ns at the slow corner (skew 1.207 ns over 9,999 registers), 1.726 to 2.490 ns at the fast corner; `pclk` 0.502 to 0.510 ns | fifth run record, clock figures |
+| Slew, capacitance, fanout | sign-off | 8 pins over slew and 1 over capacitance at the slow corner (open) | fifth run record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
-| Outline | 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (1.5999:1), 52.30% (51.05% over the whole core) | floorplan check, commit 8f01e5c |
-| Keep-out | north-east square, a fifth of the height | 307.69 um, empty of cells, rows, wires and grid | floorplan check |
+| Outline | 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core) | floorplan check, fourth run record |
+| Keep-out | north-east square, a fifth of the height | 307.69 um, grown to 308.16 x 309.96 um on the site and row grid; empty of cells, rows, wires and grid | floorplan check, fifth run record |
 | Pin edges, layers | cameras west, records east, APB and clocks south; signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check |
-| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through every flop, 102 clock gates | floorplan check; scan shift simulation on a placed netlist |
-| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 on the first routed database | first routed database record |
-| Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers, 55,363 placed | first synthesis record |
+| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through all 10,086 flops, flushed by the scan shift simulation of the final netlist; 102 clock gates | fifth run record |
+| Four-state | no control output unknown after reset | passes on the final netlist | fifth run record |
+| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 | fifth run record |
+| Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers (830,227 um2); 62,000 on the final database | fourth and fifth run records |
+| Utilization after routing | figure | 59.00% of the core less the keep-out (57.59% of the whole core) | fifth run record |
 | Static IR drop | 3% per rail | 0.09% (1.1 mV) at 86.6 mW, fed over the block's TopMetal1 supply pins | first routed database record |
-| Routing, antennas, grid, macros | sign-off | passed on the first routed database | first routed database record |
-| Structure, crossings, equivalence with the synthesized netlist and the RTL | sign-off | passed | first routed database record |
-| DRC, LVS, gate-level simulation | no violation | not finished | |
+| Routing, antennas, grid, macros | sign-off | passed | fifth run record |
+| Structure, crossings, equivalence with the synthesized netlist, gate-level simulation | sign-off | passed | fifth run record |
+| LVS | no violation | passed on the fourth run's layout | fourth run record |
+| DRC | no violation | not finished | |
 
 ## Verification
 
@@ -47,7 +56,7 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 |---|---|
 | `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; each project check on its bad input |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow to each stage, in `build/kutno_edg/` |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, clock figures in each mode at the slow and fast corners); every step runs, and the target fails at the end if any failed |
 | `make model` | the reference model's tests |
 
 `build/` may be a link to a cache folder.
