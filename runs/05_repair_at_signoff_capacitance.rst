@@ -124,4 +124,6 @@ The project's own checks of ``make signoff`` on the same database, run by a scri
 The worst slew on the tree is 898 ps at the slow corner, at the input of the local buffer of lane 2's camera interface (``clkfar_56``), at the end of the 920 um net; at register clock pins it is 202 ps at the slow corner.
 The latency figure is the bench's: 39 cycles, in the ``bench`` check of the same run.
 
+The picture below is drawn from this run's GDS by ``scripts/layout_picture.py`` (``$PYTHON_EXE scripts/layout_picture.py build/kutno_edg/6_final.gds runs/layout.png``).
+
 .. image:: layout.png
