@@ -73,8 +73,10 @@ Sign-off
      - frozen (nothing frozen), rebuilt (no rebuilt view), lock (the clean clone has no lock folder beside it, so nothing was compared)
    * - open, in the pending list
      - slack, electrical, clocks
-   * - not finished
-     - drc, and after it levels, goals, faults and record: two parts of the kit's deck with the extra rules ran single-threaded for over 100 minutes, and the run was still going when this record was written
+   * - FAIL
+     - drc (10 of 13 items failed, after 6,784 s), record (``runs/signoff.csv`` had no row yet)
+   * - passed or N/A at the end
+     - goals; levels and faults N/A (no hardened macro, no listed fault)
 
 The failing items, as sign-off printed them::
 
@@ -83,6 +85,17 @@ The failing items, as sign-off printed them::
    fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_regs.command_data[9]_reg/Q 321 fF (at most 300), g_lane[1].u_lane.g_tap[1].u_ffc.u_table.u_macro/A_DOUT[52] 78.64 fF (at most 64)
    fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_in[2], scan_in[8], scan_out[0], scan_out[1], scan_out[2] and 3 more
    fail port_skew/func/slow_1p08V_125C/clk: 0.8141 ns (at most 0.5), g_lane[2].u_lane.u_camif.cam_ready_reg/CLK at 4.917, mean 4.103; 27 of 207 port registers over
+
+Sign-off's DRC, with the kit's deck and its extra rules, read::
+
+   fail rule/M1.b: 216 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (1620.45, 948.83) in kutno_edg, ...
+   fail rule/M2.d: 2 of 'Min. Metal2 area (µm²) = 0.144' at (1693.92, 0.30) in kutno_edg, (1689.12, 0.30) in kutno_edg
+   fail rule/NBL.b: 2, NBL.c: 15, NBL.d: 141 (nBuLay spacing and PWell width), at (1620.14, 838.25), (796.11, 1369.22), (835.74, 922.32) and more
+   fail rule/NW.b: 55, NW.b1: 327, NW.d: 103, NW.f: 150 (NWell spacing), at (835.96, 341.02), (796.04, 919.41), (1620.58, 849.89) and more
+   fail rule/TV1.a: 192 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (1600.12, 1020.56) in kutno_edg, ...
+
+Reading the markers' positions in the DRC report databases: the Metal1, NWell and nBuLay markers lie at the SRAMs' east and west edges (x = 796.0, 836.0 and 1620.5 um are those edges), where the floorplan cuts the rows with no halo, so cells and their wells abut the macros; NW.b1 also has markers along lines inside and at the top of the SRAM rows of lanes 1 and 2 (y = 367, 513 and 874 um), whose cause was not traced; the TopVia1 markers lie along the top edges of those two rows (y = 514 and 1020 um), in the power grid's cuts; and the Metal2 area markers are two pin shapes at the south edge.
+The likely fixes are a halo between the SRAMs and the rows beside them, the grid's vias at the macro edges, and the pin shapes' Metal2 area; they change the floorplan, so they need a new run from the floorplan stage, which was not started.
 
 The same slew and capacitance misses appear in ``shift`` and, fewer, at the typical and fast corners.
 Hold passed in both modes at every corner.

@@ -70,7 +70,7 @@ A dash means the stage did not produce the figure.
      - 0.66 over 9 endpoints
      - met at every corner (sign-off)
      - 0
-     - 0 router violations, 0 antennas; sign-off DRC not finished
+     - 0 router violations, 0 antennas; sign-off DRC: 10 rules fail
      - 1,229,104
    * - repair rounds at sign-off's capacitance, port and SRAM pin buffers (fifth record)
      - frozen at a13120c
