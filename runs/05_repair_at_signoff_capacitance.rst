@@ -83,7 +83,7 @@ The project's own checks of ``make signoff`` on the same database, run by a scri
    * - Check
      - Result
    * - floorplan and scan targets (``check_floorplan.py --stage placed --scan``)
-     - every rule passed; 59.00% of the core less the keep-out, 57.59% of the whole core
+     - first 33 of 34 rules: the scan rule took the chains for unstitched, since it looked for a register straight behind a scan output and these now have buffers. Once the rule looked through buffers and delay cells, all 34 passed on the same database (the bad fixture still fails every rule it lists); 59.00% of the core less the keep-out, 57.59% of the whole core
    * - bit-slice registers (``check_slices.py``)
      - 1,989 of 1,989 within 5 um of their sites (100%)
    * - scan shift simulation (``scan_shift.py``)

@@ -367,12 +367,28 @@ def next_in_chain(net, scan_outs):
     return None
 
 
+def register_behind(net):
+    """Returns the register that drives a net, through buffers and delay cells, or None."""
+    for _ in range(64):
+        driver = driver_of(net) if net is not None else None
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if REGISTER.match(master):
+            return inst
+        if not re.match(r"^sg13g2_(buf|dlygate)", master):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
 def check_scan(block, report, required):
     scan_ins = sorted((plain(b.getName()) for b in block.getBTerms() if plain(b.getName()).startswith("scan_in")), key=lambda n: (len(n), n))
     scan_outs = {plain(b.getName()) for b in block.getBTerms() if plain(b.getName()).startswith("scan_out")}
-    stitched = any(
-        (net := b.getNet()) is not None and (driver := driver_of(net)) is not None and REGISTER.match(driver.getInst().getMaster().getName())
-        for b in block.getBTerms() if plain(b.getName()) in scan_outs)
+    # A scan output may have a buffer between it and its chain's last register.
+    stitched = any(register_behind(b.getNet()) is not None
+                   for b in block.getBTerms() if plain(b.getName()) in scan_outs)
     if not stitched:
         report.check("scan chains", not required, "not stitched yet, no scan output is driven by a register")
         return
