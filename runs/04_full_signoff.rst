@@ -105,6 +105,7 @@ The setup miss is on the record stream's ready input: the port's budget leaves 4
 The port skew is the tree's shape: lane 2's camera interface sits in the south-west corner, and its branch leaves the tree at a level-6 buffer that the tree builder placed at (956, 514) um, on the far side of lane 2's SRAM row; the net from there runs about 920 um to the local buffer beside the registers, and those registers arrive 0.81 ns after the mean.
 The local buffers cut the slew on that branch but not its length, so the next change is a branch for the west-edge port registers that leaves the trunk nearer to them.
 
-The project's own checks come after ``signoff run`` in ``make signoff`` and had not started when this record was written; they ran on the later database of the fifth run record, where every one of them passed.
+The project's own checks ran after ``signoff run`` in the same ``make signoff``, and each passed: the floorplan and scan target check (34 of 34 rules; 59.02% of the core less the keep-out, 57.62% of the whole core), the bit-slice check (1,989 of 1,989 registers within 5 um of their sites), the scan shift simulation (9 chains, 10,086 flops, 2,566 shift cycles), the four-state simulation of the final netlist, and the clock figures in each mode at the slow and fast corners (``clk`` at the slow corner: 3.985 to 5.163 ns over 9,999 registers, skew 1.178 ns).
+``make signoff`` then failed, as it should with sign-off failing.
 The scan shift simulation, run by hand on the earlier routed database of the first routed run, flushed all nine chains with no mismatch, and the four-state simulation of that run's netlist failed: the ``pclk`` chain ended on a flop of the APB crossing's held bundle, which has no reset, so ``scan_out[8]`` was unknown after reset.
 Stitching now moves a flop with a reset to the end of such a chain (in this run, ``u_apb.prdata[27]`` after ``u_apb.cross_address[6]``).
