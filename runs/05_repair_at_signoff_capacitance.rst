@@ -56,7 +56,7 @@ Sign-off on that database (``signoff run`` with every check, 8 threads):
    * - Result
      - Checks
    * - PASS
-     - design, size, structure, bench, equiv, placement, crossings, antenna, coverage, parasitics, slack, corners, grid, gatesim, power, constrained, exceptions, sdc, routing, macros
+     - design, size, structure, bench, equiv, placement, crossings, antenna, coverage, parasitics, slack, corners, grid, gatesim, power (88.3 mW), constrained, exceptions, sdc, routing, macros, ir, rtl, lvs, mutants
    * - open, in the pending list
      - electrical, clocks
    * - not finished when this record was written

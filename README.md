@@ -38,7 +38,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Static IR drop | 3% per rail | 0.09% (1.1 mV) at 86.6 mW, fed over the block's TopMetal1 supply pins | first routed database record |
 | Routing, antennas, grid, macros | sign-off | passed | fifth run record |
 | Structure, crossings, equivalence with the synthesized netlist, gate-level simulation | sign-off | passed | fifth run record |
-| LVS | no violation | passed on the fourth run's layout | fourth run record |
+| LVS | no violation | passed on both layouts | fourth and fifth run records |
 | DRC | no violation | 10 rules fail: M1.b, NW.b, NW.b1, NW.d, NW.f, NBL.b, NBL.c and NBL.d at the SRAMs' edges, TV1.a in the grid, M2.d on two pins (open) | fourth run record |
 
 ## Verification
