@@ -59,8 +59,10 @@ Sign-off on that database (``signoff run`` with every check, 8 threads):
      - design, size, structure, bench, equiv, placement, crossings, antenna, coverage, parasitics, slack, corners, grid, gatesim, power (88.3 mW), constrained, exceptions, sdc, routing, macros, ir, rtl, lvs, mutants
    * - open, in the pending list
      - electrical, clocks
-   * - not finished when this record was written
-     - RESULTS_LATER
+   * - FAIL
+     - drc, after 6,557 s: the same 10 rules with the same marker counts as on the fourth record's layout (M1.b 216, M2.d 2, NBL.b 2, NBL.c 15, NBL.d 141, NW.b 55, NW.b1 327, NW.d 103, NW.f 150, TV1.a 192), since the floorplan, grid and pins are the same
+   * - PASS or N/A at the end
+     - goals and record (19 of 19 figures within 2% of ``runs/signoff.csv``); levels and faults N/A
 
 Worst slack from sign-off's path reports: setup +0.228 ns (``func``, slow corner) and hold +0.050 ns (fast corner); in ``shift`` setup +4.695 ns and hold +0.050 ns.
 The open items, as sign-off printed them::

@@ -80,5 +80,5 @@ A dash means the stage did not produce the figure.
      - 0
      - +0.050 (sign-off, fast)
      - 0
-     - 0 router violations, 0 antennas; sign-off DRC RESULTS_LATER
+     - 0 router violations, 0 antennas; sign-off DRC: the same 10 rules
      - 1,228,126

@@ -12,7 +12,7 @@ Configuration and table loads come in over APB on their own clock.
 
 The design is **not signed off**. The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze).
 The best routed database so far (fifth run record) passes sign-off's slack, structure, equivalence, gate-level simulation, crossings, placement, routing, antenna, grid and power checks, among others, and is open on electrical (8 pins over the slew limit on four nets that cross lane 2's SRAM row, and 1 over capacitance on a table write-data net) and clocks (port skew 0.88 ns at lane 2's camera interface against 0.5); both are in `signoff/pending` with their figures.
-Sign-off's DRC fails on the fourth run record's layout with 10 rules, most of them where cells abut the SRAMs with no halo and some in the power grid's TopVia1 cuts at the SRAM rows' top edges; that is in `signoff/pending` too, and it needs a new floorplan run.
+Sign-off's DRC fails on both layouts with the same 10 rules, most of them where cells abut the SRAMs with no halo and some in the power grid's TopVia1 cuts at the SRAM rows' top edges; that is in `signoff/pending` too, and it needs a new floorplan run.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
@@ -39,7 +39,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Routing, antennas, grid, macros | sign-off | passed | fifth run record |
 | Structure, crossings, equivalence with the synthesized netlist, gate-level simulation | sign-off | passed | fifth run record |
 | LVS | no violation | passed on both layouts | fourth and fifth run records |
-| DRC | no violation | 10 rules fail: M1.b, NW.b, NW.b1, NW.d, NW.f, NBL.b, NBL.c and NBL.d at the SRAMs' edges, TV1.a in the grid, M2.d on two pins (open) | fourth run record |
+| DRC | no violation | 10 rules fail: M1.b, NW.b, NW.b1, NW.d, NW.f, NBL.b, NBL.c and NBL.d at the SRAMs' edges, TV1.a in the grid, M2.d on two pins (open) | fourth and fifth run records |
 
 ## Verification
 
