@@ -709,7 +709,7 @@ The design's fanout limit is eight, and the clock tree is built to it with sg13g
 The tree builder places its branch buffers in the channels between the SRAM rows, and on the first routed database some of its nets reached registers up to 770 um away with no buffer between: the registers of lane 2's camera interface saw 844 ps of clock slew at the typical corner and arrived 0.79 ns after the mean of the port registers.
 After the tree is built, every sink that lies more than 200 um from its net's driver therefore gets an sg13g2_buf_8 beside it, shared with up to seven other far sinks of the same net.
 On the placed database of a later run on the same RTL, with placement parasitics, this took the worst register clock-pin slew from 408 ps to 122 ps at the slow corner with 205 buffers, and left setup and hold before repair as they were.
-In the fifth run record sign-off's clock-pin slew check passes, but the port skew stays at 0.88 ns: the local buffer cuts the slew of lane 2's branch, not its length, so the west-edge port registers need a branch that leaves the trunk nearer to them.
+In the sign-off capacitance repair record sign-off's clock-pin slew check passes, but the port skew stays at 0.88 ns: the local buffer cuts the slew of lane 2's branch, not its length, so the west-edge port registers need a branch that leaves the trunk nearer to them.
 
 Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.
 A lane's gate is open while its active enable or the enable about to be applied is 1, while it has a line in flight, or during a table access.

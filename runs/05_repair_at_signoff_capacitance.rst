@@ -1,11 +1,11 @@
 Repair rounds at sign-off's capacitance, with port and SRAM pin buffers
 ======================================================================
 
-The run of the fourth record ended open on slack, electrical and clocks.
+The run of the full sign-off run record ended open on slack, electrical and clocks.
 These runs change only the two repair rounds on the routed database and the final figures, so each started from that run's routed database (``5_route``): the stages before it have the same inputs by content, and the Makefile's content stamps left them as they were.
 Both used 8 threads, as the clean run did.
 
-What changed, each from a report of the fourth record:
+What changed, each from a report of the full sign-off run record:
 
 * The extraction writes one SPEF for each corner with sign-off's capacitance factors (1.12 at the slow corner, 0.88 at the fast one, as sign-off notes for the nominal extraction rules), and the repair rounds and the final figures read them. With nominal parasitics the clean run's repair had seen +0.076 ns where sign-off read -0.171 ns.
 * Each scan port that stitching joined straight to a flop gets a buffer (sign-off's ``port_buffers`` had failed on 8 of them).
@@ -46,7 +46,7 @@ The run with all three changes, at commit 8729615:
      - +0.050
 
 The first round buffered 12 scan ports and 52 SRAM pins, and the second 2 more SRAM pins.
-Each round still reads about 1 ns worse at the start of the next one, for the reason given in the fourth record (new nets have no parasitics while a round repairs), and the second round closes it.
+Each round still reads about 1 ns worse at the start of the next one, for the reason given in the full sign-off run record (new nets have no parasitics while a round repairs), and the second round closes it.
 
 Sign-off on that database (``signoff run`` with every check, 8 threads):
 
@@ -60,7 +60,7 @@ Sign-off on that database (``signoff run`` with every check, 8 threads):
    * - open, in the pending list
      - electrical, clocks
    * - FAIL
-     - drc, after 6,557 s: the same 10 rules with the same marker counts as on the fourth record's layout (M1.b 216, M2.d 2, NBL.b 2, NBL.c 15, NBL.d 141, NW.b 55, NW.b1 327, NW.d 103, NW.f 150, TV1.a 192), since the floorplan, grid and pins are the same
+     - drc, after 6,557 s: the same 10 rules with the same marker counts as on the full sign-off run record's layout (M1.b 216, M2.d 2, NBL.b 2, NBL.c 15, NBL.d 141, NW.b 55, NW.b1 327, NW.d 103, NW.f 150, TV1.a 192), since the floorplan, grid and pins are the same
    * - PASS or N/A at the end
      - goals and record (19 of 19 figures within 2% of ``runs/signoff.csv``); levels and faults N/A
 
@@ -75,7 +75,7 @@ The SRAM pins no longer appear among the electrical misses.
 ``report_check_types -max_slew -max_capacitance -violators`` on the same database and sign-off's slow-corner SPEF lists the 8 slew pins: four nets of lane 2's camera interface, each from a gate below lane 2's SRAM row (y 257 to 275 um) to one above it (y 517 to 593 um), which no round buffered.
 The logic above the row lies in lane 1's strip, so the placer split lane 2's camera interface across its SRAM row.
 The capacitance miss is at an sg13g2_buf_1 that repair put on table write-data bit 42, which runs to the three lanes' table data registers; sign-off counts the antenna diode on that net as capacitance, and the flow's own check did not list it.
-The port skew is unchanged, for the reason in the fourth record.
+The port skew is unchanged, for the reason in the full sign-off run record.
 
 The project's own checks of ``make signoff`` on the same database, run by a script with the same command lines:
 

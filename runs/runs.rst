@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the fifth record's database.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the sign-off capacitance repair record's database.
 Timing is at the slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and 0.25 ns of setup uncertainty, and hold at the fast corner.
 Until routing, parasitics are estimated from placement, so the figures are estimates.
 A dash means the stage did not produce the figure.
@@ -64,7 +64,7 @@ A dash means the stage did not produce the figure.
      - 0 after global route repair
      - 0 router violations, 0 antennas
      - 1,216,112
-   * - first full sign-off run from a clean checkout (fourth record)
+   * - first full sign-off run from a clean checkout (full sign-off run record)
      - frozen at a13120c
      - routed, GDS, sign-off
      - -0.171 (sign-off, ``rec_tready`` into the record skid register)
@@ -73,7 +73,7 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas; sign-off DRC: 10 rules fail
      - 1,229,104
-   * - repair rounds at sign-off's capacitance, port and SRAM pin buffers (fifth record)
+   * - repair rounds at sign-off's capacitance, port and SRAM pin buffers (sign-off capacitance repair record)
      - frozen at a13120c
      - routed, GDS, sign-off
      - +0.228 (sign-off)

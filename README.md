@@ -6,40 +6,40 @@ Every lane corrects its pixels against a flat-field table held in two 512x64 SRA
 One shared unit maps the edges to 0.1 um through a cubic calibration per camera, and a tracking unit pairs them into shadows, follows up to `STRANDS` strands per camera (2 in this release) from line to line, and sends one record per camera line on a 64-bit AXI4-Stream.
 Configuration and table loads come in over APB on their own clock.
 
-![Routed layout of the fifth run record (Metal3 to TopMetal1): three SRAM bands with their lane strips, the east column and the empty keep-out at the north-east corner](runs/layout.png)
+![Routed layout of the sign-off capacitance repair record (Metal3 to TopMetal1): three SRAM bands with their lane strips, the east column and the empty keep-out at the north-east corner](runs/layout.png)
 
 ## Targets and results
 
 The design is **not signed off**. The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze).
-The best routed database so far (fifth run record) passes sign-off's slack, structure, equivalence, gate-level simulation, crossings, placement, routing, antenna, grid and power checks, among others, and is open on electrical (8 pins over the slew limit on four nets that cross lane 2's SRAM row, and 1 over capacitance on a table write-data net) and clocks (port skew 0.88 ns at lane 2's camera interface against 0.5); both are in `signoff/pending` with their figures.
+The best routed database so far (sign-off capacitance repair record) passes sign-off's slack, structure, equivalence, gate-level simulation, crossings, placement, routing, antenna, grid and power checks, among others, and is open on electrical (8 pins over the slew limit on four nets that cross lane 2's SRAM row, and 1 over capacitance on a table write-data net) and clocks (port skew 0.88 ns at lane 2's camera interface against 0.5); both are in `signoff/pending` with their figures.
 Sign-off's DRC fails on both layouts with the same 10 rules, most of them where cells abut the SRAMs with no halo and some in the power grid's TopVia1 cuts at the SRAM rows' top edges; that is in `signoff/pending` too, and it needs a new floorplan run.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | setup +0.228 ns (sign-off, `func`); `shift` +4.695 ns | fifth run record |
-| Hold, fast corner | met | +0.050 ns (sign-off) | fifth run record |
-| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | fifth run record |
-| Port skew | port registers within 0.5 ns of their mean | 0.88 ns at the slow corner, 27 of 207 over, lane 2's camera interface (open) | fifth run record |
-| Clock-pin slew | 150 ps at the typical corner | passes; 202 ps worst at the slow corner, where no limit applies | fifth run record |
-| Clock insertion delay and skew | figures | `clk` 4.006 to 5.212 ns at the slow corner (skew 1.207 ns over 9,999 registers), 1.726 to 2.490 ns at the fast corner; `pclk` 0.502 to 0.510 ns | fifth run record, clock figures |
-| Slew, capacitance, fanout | sign-off | 8 pins over slew and 1 over capacitance at the slow corner (open) | fifth run record |
+| Core clock, slow corner with OCV | 8.333 ns | setup +0.228 ns (sign-off, `func`); `shift` +4.695 ns | sign-off capacitance repair record |
+| Hold, fast corner | met | +0.050 ns (sign-off) | sign-off capacitance repair record |
+| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | sign-off capacitance repair record |
+| Port skew | port registers within 0.5 ns of their mean | 0.88 ns at the slow corner, 27 of 207 over, lane 2's camera interface (open) | sign-off capacitance repair record |
+| Clock-pin slew | 150 ps at the typical corner | passes; 202 ps worst at the slow corner, where no limit applies | sign-off capacitance repair record |
+| Clock insertion delay and skew | figures | `clk` 4.006 to 5.212 ns at the slow corner (skew 1.207 ns over 9,999 registers), 1.726 to 2.490 ns at the fast corner; `pclk` 0.502 to 0.510 ns | sign-off capacitance repair record, clock figures |
+| Slew, capacitance, fanout | sign-off | 8 pins over slew and 1 over capacitance at the slow corner (open) | sign-off capacitance repair record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
-| Outline | 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core) | floorplan check, fourth run record |
-| Keep-out | north-east square, a fifth of the height | 307.69 um, grown to 308.16 x 309.96 um on the site and row grid; empty of cells, rows, wires and grid | floorplan check, fifth run record |
+| Outline | 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core) | floorplan check, full sign-off run record |
+| Keep-out | north-east square, a fifth of the height | 307.69 um, grown to 308.16 x 309.96 um on the site and row grid; empty of cells, rows, wires and grid | floorplan check, sign-off capacitance repair record |
 | Pin edges, layers | cameras west, records east, APB and clocks south; signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check |
-| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through all 10,086 flops, flushed by the scan shift simulation of the final netlist; 102 clock gates | fifth run record |
-| Four-state | no control output unknown after reset | passes on the final netlist | fifth run record |
-| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 | fifth run record |
-| Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers (830,227 um2); 62,000 on the final database | fourth and fifth run records |
-| Utilization after routing | figure | 59.00% of the core less the keep-out (57.59% of the whole core) | fifth run record |
+| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`) through all 10,086 flops, flushed by the scan shift simulation of the final netlist; 102 clock gates | sign-off capacitance repair record |
+| Four-state | no control output unknown after reset | passes on the final netlist | sign-off capacitance repair record |
+| Bit-slice registers | at least 95% within 5 um of their sites on the routed database | 100% of 1,989 | sign-off capacitance repair record |
+| Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers (830,227 um2); 62,000 on the final database | full sign-off run record and sign-off capacitance repair record |
+| Utilization after routing | figure | 59.00% of the core less the keep-out (57.59% of the whole core) | sign-off capacitance repair record |
 | Static IR drop | 3% per rail | 0.09% (1.1 mV) at 86.6 mW, fed over the block's TopMetal1 supply pins | first routed database record |
-| Routing, antennas, grid, macros | sign-off | passed | fifth run record |
-| Structure, crossings, equivalence with the synthesized netlist, gate-level simulation | sign-off | passed | fifth run record |
-| LVS | no violation | passed on both layouts | fourth and fifth run records |
-| DRC | no violation | 10 rules fail: M1.b, NW.b, NW.b1, NW.d, NW.f, NBL.b, NBL.c and NBL.d at the SRAMs' edges, TV1.a in the grid, M2.d on two pins (open) | fourth and fifth run records |
+| Routing, antennas, grid, macros | sign-off | passed | sign-off capacitance repair record |
+| Structure, crossings, equivalence with the synthesized netlist, gate-level simulation | sign-off | passed | sign-off capacitance repair record |
+| LVS | no violation | passed on both layouts | full sign-off run record and sign-off capacitance repair record |
+| DRC | no violation | 10 rules fail: M1.b, NW.b, NW.b1, NW.d, NW.f, NBL.b, NBL.c and NBL.d at the SRAMs' edges, TV1.a in the grid, M2.d on two pins (open) | full sign-off run record and sign-off capacitance repair record |
 
 ## Verification
 
