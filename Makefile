@@ -182,12 +182,14 @@ model:
 # Every step runs, each own check fails on a miss, and the run fails at the end if any step
 # failed, so that one run gives every figure.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# A release run adds --release (nothing may be open) and --record (renews runs/signoff.csv).
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
 	status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
-	step signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT); \
+	step signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	step python3 scripts/check_floorplan.py --db $(BUILD)/6_final.odb --stage placed --scan; \
 	step python3 scripts/check_slices.py --sites $(BUILD)/slice_sites.tsv --db $(BUILD)/6_final.odb; \
 	for mode in func shift; do \

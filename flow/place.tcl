@@ -36,4 +36,17 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+# Tie cells are placed beside the pins that they hold, most of them in the top row of a
+# lane's strip under its SRAM row. With the regions gone, the tree's legalizer moved 13 of
+# them a few microns into the spine and the east column (4_cts of the electrical ECO run),
+# out of their lane's strip. A tie takes no part in timing, so each stays where the regions
+# left it: FIRM keeps later legalizing from moving it.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr ties
+  }
+}
+puts "place: $ties tie cells fixed in place"
 finish_stage 3_place
