@@ -56,7 +56,7 @@ Each survivor was read against the specification, and none changes what a port o
 
 | Survivor | Why no test shows it |
 |---|---|
-| lane clock gate held open (`table_window` test, `lines_in_flight` term) | the registers behind the gate take only beats without a valid flag while the lane is off, so the fault costs power alone; the testbench does not reach inside the design |
+| lane clock gate held open (`table_window` test, `lines_in_flight` term) | the registers behind the gate take only beats without a valid flag while the lane is off, so the fault costs power alone. A probe of the gated clock, tried in a copy of the testbench, failed on hand-made versions of these three faults in lane 0 of the RTL, but sign-off's design check fails a bench that reaches inside the design (`bench/inside`), and the mutants are simulated as a flattened netlist where the probe's hierarchical name does not exist |
 | SRAM read enable stuck high during a table write | the written word appears on the macro's output, but every use of the word register issues its own read first |
 | pipeline data registers never reset (`pipe_s4_rising`, `pipe_s4_difference`, `second_denominator`, `push_bank`) | each is loaded at every datapath clock and used only with a valid flag or push that is reset |
 | `entry_number` never reset | a line's entry is written one cycle after its first beat and read only when that line's token builds the record |
