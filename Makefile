@@ -182,7 +182,8 @@ model:
 # Every step runs, each own check fails on a miss, and the run fails at the end if any step
 # failed, so that one run gives every figure.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-# A release run adds --release (nothing may be open) and --record (renews runs/signoff.csv).
+# A release run passes --release (nothing may be open); sign-off refuses --record with it,
+# so the record is renewed in a run of its own first.
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
