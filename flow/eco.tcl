@@ -66,6 +66,36 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
 }
 puts "eco: $swapped buffers swapped for the next size"
 
+# Slow drivers
+# A logic cell can drive a long net just under its slew limit, where repair_design's margin
+# does not reach it: in the run of commit 46e8466 an sg13g2_nand3_1 in the east column drove
+# 186 fF over 450 um at 2.504 ns here, and sign-off read 2.529 ns against Liberty's 2.507.
+# Every other cell whose extracted output slew is over 80% of that limit gets an
+# sg13g2_buf_4 beside it, which then drives the whole net.
+set slew_limit_ns 2.507
+set block [ord::get_db_block]
+set inserted 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set cell [get_cells -of_objects $pin]
+  set library_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $library_cell is_buffer] || [get_property $library_cell is_memory]} {
+    continue
+  }
+  if {[get_property $pin slew_max] <= 0.8 * $slew_limit_ns} {
+    continue
+  }
+  set slew_ns [get_property $pin slew_max]
+  set net [get_nets -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive -net_name eco_drive_net
+  puts [format "eco: sg13g2_buf_4 after %s, %.3f ns before" [get_full_name $pin] $slew_ns]
+  incr inserted
+}
+puts "eco: $inserted slow drivers buffered"
+
 # The resizer stops (EST-0104) on cells swapped after the parasitics were loaded, so they
 # are loaded again.
 estimate_parasitics -placement
