@@ -42,6 +42,36 @@ proc pin_sets {} {
 set before [pin_sets]
 global_route -start_incremental
 
+# Slow drivers
+# A logic cell can drive a long net just under its slew limit, where repair_design's margin
+# does not reach it: in the run of commit 46e8466 an sg13g2_nand3_1 in the east column drove
+# 186 fF over 450 um at 2.504 ns here, and sign-off read 2.529 ns against Liberty's 2.507.
+# Every other cell whose extracted output slew is over 80% of that limit gets an
+# sg13g2_buf_4 beside it, which then drives the whole net. This comes before the swaps
+# below, since insert_buffer stops (EST-0104) on cells swapped after the parasitics were loaded.
+set slew_limit_ns 2.507
+set inserted 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set cell [get_cells -of_objects $pin]
+  set library_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $library_cell is_buffer] || [get_property $library_cell is_memory]} {
+    continue
+  }
+  if {[get_property $pin slew_max] <= 0.8 * $slew_limit_ns} {
+    continue
+  }
+  set slew_ns [get_property $pin slew_max]
+  set net [get_nets -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive -net_name eco_drive_net
+  puts [format "eco: sg13g2_buf_4 after %s, %.3f ns before" [get_full_name $pin] $slew_ns]
+  incr inserted
+}
+puts "eco: $inserted slow drivers buffered"
+
 # Weak drivers
 # In the run of commit 5ddddcf repair_design left two sg13g2_buf_1 over their 300 fF limit
 # after the reroute and its antenna diodes (315 and 360 fF), so every buffer whose extracted
@@ -65,36 +95,6 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
   }
 }
 puts "eco: $swapped buffers swapped for the next size"
-
-# Slow drivers
-# A logic cell can drive a long net just under its slew limit, where repair_design's margin
-# does not reach it: in the run of commit 46e8466 an sg13g2_nand3_1 in the east column drove
-# 186 fF over 450 um at 2.504 ns here, and sign-off read 2.529 ns against Liberty's 2.507.
-# Every other cell whose extracted output slew is over 80% of that limit gets an
-# sg13g2_buf_4 beside it, which then drives the whole net.
-set slew_limit_ns 2.507
-set block [ord::get_db_block]
-set inserted 0
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  set cell [get_cells -of_objects $pin]
-  set library_cell [get_lib_cells -of_objects $cell]
-  if {[get_property $library_cell is_buffer] || [get_property $library_cell is_memory]} {
-    continue
-  }
-  if {[get_property $pin slew_max] <= 0.8 * $slew_limit_ns} {
-    continue
-  }
-  set slew_ns [get_property $pin slew_max]
-  set net [get_nets -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_drive -net_name eco_drive_net
-  puts [format "eco: sg13g2_buf_4 after %s, %.3f ns before" [get_full_name $pin] $slew_ns]
-  incr inserted
-}
-puts "eco: $inserted slow drivers buffered"
 
 # The resizer stops (EST-0104) on cells swapped after the parasitics were loaded, so they
 # are loaded again.
