@@ -520,6 +520,8 @@ A new cell joins the region that most of its neighbours are in before global pla
 The spine channels belong to no region and stay empty of cells in placement, since the legalizer failed (DPL-0017) when they were a region of their own.
 The regions are removed once placement is legal: under them the legalizer could not place the clock tree's buffers (DPL-0017), or moved cells by 80 um on average to make room.
 Later stages move cells only locally, so the lanes stay in their strips, and the floorplan check holds every named cell of a lane inside its strip on the final database.
+Tie cells are the exception we found: most of them sit in the top row of a strip, under the SRAM pins that they hold, and the tree's legalizer pushed 13 of them a few microns into the spine channel and the east column.
+Every tie cell is therefore fixed (FIRM) where the regions left it at the end of placement, and the later legalizers place the clock and repair buffers around it.
 
 The placer put each camera interface at the east end of its strip, since the settings and status that it shares with the east column outweigh its 27 port nets.
 ``flow/kutno_edg/camif.tcl`` therefore places the interface's registers in four columns of 36 rows at the strip's west end, centred on the pins, and locks them, and the interface's logic follows them.
@@ -868,7 +870,10 @@ We ran the clock stage and its timing repair on the same placed database, once w
 We aimed at about 3 ns of insertion delay and 0.5 ns of skew at the slow corner, and the structure reaches both.
 The port registers are well inside the 0.5 ns that sign-off allows at every corner, by construction rather than by repair.
 These are placement figures.
-On the routed layout of the full run with the clock fanout split and the third repair round, with sign-off's parasitics, ``clk`` reaches its registers in 2.356 to 2.897 ns at the slow corner (skew 0.541 ns, 0.04 ns over the aim, against 0.278 ns on the placement estimate; where the extra spread comes from was not traced) and 1.050 to 1.240 ns at the fast corner, the SRAMs 0.2 ns before the registers' mean, and the worst port register lies 0.242 ns from its clock's mean (the record stream), where sign-off allows 0.5 ns.
+On the routed layout of release 1.0 (commit c3b79de), with sign-off's parasitics, ``clk`` reaches its registers in 2.372 to 2.923 ns at the slow corner (skew 0.551 ns, 0.05 ns over the aim) and in 1.051 to 1.254 ns at the fast corner, the SRAMs 0.22 ns before the registers' mean, and the worst port register lies 0.248 ns from its clock's mean (the record stream), where sign-off allows 0.5 ns.
+Timed on placement estimates, the same database has 0.334 ns of skew at the slow corner.
+The extra spread is in the arm to the east column: the extracted wires bring the east column's registers 0.236 ns earlier on average than the estimate does, and a lane's only 0.014 to 0.063 ns.
+We balanced the structure on the estimates, and that arm is its longest wire, so padding it after routing would remove most of the extra spread (not tried).
 
 Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.
 A lane's gate is open while its active enable or the enable about to be applied is 1, while it has a line in flight, or during a table access.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the electrical ECO record's database (commit 810b209), where all 25 of those checks passed.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the database of release 1.0 (commit c3b79de, release 1.0 record), where all 25 of those checks passed.
 Timing is at the slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and 0.25 ns of setup uncertainty, and hold at the fast corner.
 Until routing, parasitics are estimated from placement, so the figures are estimates.
 A dash means the stage did not produce the figure.
@@ -118,3 +118,21 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas
      - 1,197,250
+   * - tie cells fixed after placement, first clean run (release 1.0 record)
+     - frozen at a13120c
+     - routed, GDS, sign-off's timing groups
+     - +0.133 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; 2 slew items over
+     - 1,197,457
+   * - slow drivers buffered in the electrical ECO, release 1.0 (release 1.0 record)
+     - frozen at a13120c
+     - routed, GDS, sign-off with ``--release``
+     - +0.133 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; sign-off DRC main rules pass
+     - 1,197,531

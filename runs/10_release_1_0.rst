@@ -1,0 +1,106 @@
+Release 1.0
+===========
+
+The electrical ECO record left one own check failing on an otherwise clean layout: the floorplan check's lane rule found 13 tie cells of SRAM pins outside their lane strips.
+The database of each stage of that run showed where they moved: every tie lay in its strip after placement (``3_place``), and 11 of lane 1's and one of lane 2's were a few microns outside after the clock tree (``4_cts``), where the tree's legalizer had pushed them into the spine channel's rows and past the east end of the SRAM rows to make room for its buffers.
+A tie cell takes no part in timing, so every tie cell is now fixed (FIRM) where the regions left it at the end of placement (commit 46e8466).
+
+Every run below used 8 threads, in a fresh clone with an empty build folder unless it says otherwise.
+
+First clean run, commit 46e8466
+-------------------------------
+
+The flow repeated the previous run exactly up to placement (same cell count, area and slack at ``3_place``), and from the clock tree on the floorplan check's lane rule passed on every stage.
+``make signoff`` was started with ``SIGNOFF_FLAGS="--release --record"``, and sign-off refused the pair:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The project's own checks ran on (floorplan, slices, slice paths, scan shift, four-state) and passed.
+A run of the function, logic, layout and timing groups with ``--record`` on the same database then failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst _156271_/D 2.529 ns (at most 2.507), _156269_/Y 2.527 ns (at most 2.507)
+
+The driver is an sg13g2_nand3_1 in the east column, at y = 299 um, whose only load is an sg13g2_nand4_1 at y = 748 um, with 186 fF of routed wire between them.
+On the flow's own extraction the electrical ECO saw 2.504 ns there, under the limit, and ``repair_design -slew_margin 20`` did not repair it.
+The third round's extraction also read setup at -0.144 ns, all of it on ``scan_en`` into the clock gates' test enable, a path that the flow times against the functional clock so that scan gets repaired and that sign-off holds constant in ``func`` (sign-off's slack passed, 36 of 36 items, +0.133 ns).
+
+Slow drivers in the electrical ECO, commit c3b79de
+--------------------------------------------------
+
+The electrical ECO now puts an sg13g2_buf_4 after every logic cell whose output slew on the extracted wires is over 80% of the 2.507 ns limit, ahead of its buffer swaps.
+The first version (commit 4d2f24e) ran the pass after the swaps and stopped with ``EST-0104 inconsistent parasitics state``, so that commit was never run through.
+On the third round's database of the clean run the pass buffered four drivers, at 2.504, 2.270, 2.042 and 2.027 ns, and the stage rerouted 105 nets.
+
+The ECO and final stages were run again in the clone of the first clean run (``make final``; the earlier stages had the same inputs by content), and a run with ``--record`` on that database passed all 25 checks of the function, logic, layout and timing groups and wrote ``runs/signoff.csv``.
+The release run below then ran on the same database.
+
+Release run on that database
+----------------------------
+
+``signoff run signoff/kutno_edg.toml --release`` on the database of the ECO rerun, with nothing pending and the shared limits beside the checkout (so ``lock`` ran), took 18 minutes at 6 cores:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  goals        3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kutno_edg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Worst slack in sign-off's timing of the release run (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - ``func``
+     - +0.133
+     - +1.741
+     - +2.521
+     - +0.166
+     - +0.096
+     - +0.051
+   * - ``shift``
+     - +5.652
+     - +6.632
+     - +7.181
+     - +0.172
+     - +0.095
+     - +0.051
+
+The worst setup path at the slow corner ends on a bit-slice register of lane 0's correction (``pipe_s4_difference[11]``), as the slice path check prints it.
+The final database has 61,495 cells and 1,197,531 um^2 of cell area, and draws 86.2 mW on the workload with a static drop of 0.81 mV (0.07%).
+On the same database the project's own checks passed: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
+
+Clock skew
+----------
+
+At the slow corner ``clk`` reaches its registers in 2.372 to 2.923 ns (skew 0.551 ns), against 2.618 to 2.952 ns (0.334 ns) when the same database is timed with placement estimates.
+Grouped by band, the extracted wires move the east column's registers 0.236 ns earlier on average, and the lanes only 0.014 to 0.063 ns:
+
+.. code-block:: text
+
+   band          registers   extracted (ns)        estimated (ns)        mean moved by
+   east column        3383   2.372-2.650 (2.468)   2.631-2.872 (2.704)   -0.236
+   g_lane[0]          2205   2.515-2.923 (2.742)   2.680-2.952 (2.773)   -0.032
+   g_lane[1]          2205   2.488-2.862 (2.695)   2.619-2.810 (2.709)   -0.014
+   g_lane[2]          2206   2.569-2.820 (2.710)   2.665-2.868 (2.772)   -0.063
+
+The structure was balanced on the estimates, and its arm to the east column is the longest wire of the tree, so that arm is where an estimate that overstates the routed wire's delay counts most.
+The earliest registers are the record stream's port registers (2.259 to 2.273 ns, 0.248 ns before the mean) and the latest are lane 0's candidate queue, and the 0.05 ns over the plan's aim of 0.5 ns comes from that one arm.
+Padding the east arm after routing would remove most of it, and was not tried.

@@ -6,45 +6,43 @@ Every lane corrects its pixels against a flat-field table held in two 512x64 SRA
 One shared unit maps the edges to 0.1 um through a cubic calibration per camera, and a tracking unit pairs them into shadows, follows up to `STRANDS` strands per camera (2 in this release) from line to line, and sends one record per camera line on a 64-bit AXI4-Stream.
 Configuration and table loads come in over APB on their own clock.
 
-![Placed and routed layout of the electrical ECO record, cells coloured by unit: the three SRAM rows (grey) with each lane's strip below, the camera interfaces (blue) at the west edge, the correction, gradient and fit slices (green, purple, red) around the spine, the queues (orange), and the east column with the calibration (pink), tracking (cyan), record queue (olive) and registers (dark grey); the keep-out is the empty north-east corner](runs/layout.png)
+![Placed and routed layout of release 1.0, cells coloured by unit: the three SRAM rows (grey) with each lane's strip below, the camera interfaces (blue) at the west edge, the correction, gradient and fit slices (green, purple, red) around the spine, the queues (orange), and the east column with the calibration (pink), tracking (cyan), record queue (olive) and registers (dark grey); the keep-out is the empty north-east corner](runs/layout.png)
 
 ## Targets and results
 
-The design is **not signed off**. The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze).
-The flow of commit 810b209 gives the current layout (electrical ECO record): SRAM halos derived from the kit's well rules, lane placement regions, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
-On that layout all 25 sign-off checks of the function, logic, layout and timing groups pass, slack (36 of 36 items), electrical (19 of 19) and clocks (16 of 16) among them, in a run of those groups with `--record`, and LVS passes (10 of 10 items).
-In the full sign-off run of this layout every DRC deck that finished reported no marker (the main, wells, front and five of the six extra decks); the last extra deck, the latch-up rules LU.c and LU.c1, had not finished when the session's time ran out, so that run has no verdict.
-Sign-off's DRC passed whole on the first layout with the SRAM halos (first routed run of the halos, regions and designed clock structure), whose floorplan, grid and pins the later layouts share; only cells and wires changed after it.
-`signoff/pending` is empty.
-One own check misses: the floorplan check's lane rule finds 13 tie cells of SRAM pins (11 of lane 1, 2 of lane 2) a few microns outside their strips, where legalization after placement moved them into the spine channel's rows and the east column.
+The design is **signed off** at release 1.0, commit c3b79de: on its layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not applicable), with nothing pending.
+The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze), and the flow of commit c3b79de gives the layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
+Every own check passes on that layout (floorplan and scan targets with the lane rule, bit-slice sites and exceptions, scan shift and four-state simulations, clock figures in each mode at the slow and fast corners, the views and their comparison).
+That layout was built in the clone of the first clean run of commit 46e8466, whose stages up to the third repair round have the same inputs by content, with the electrical ECO and final stages run again at c3b79de.
+At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, and they have not yet passed on this layout; sign-off does not check density.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | setup +0.231 ns (sign-off, `func`); `shift` +5.730 ns | electrical ECO record |
-| Hold, fast corner | met | +0.055 ns (sign-off, `func`), +0.057 ns (`shift`) | electrical ECO record |
-| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | full run with the clock fanout split and the third repair round |
-| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.242 ns (record stream, slow corner) | electrical ECO record (sign-off), full run with the clock fanout split and the third repair round (clock figures) |
-| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.356 to 2.897 ns at the slow corner (skew 0.541 ns over 9,999 registers), 1.050 to 1.240 ns at the fast corner; `pclk` 0.565 to 0.583 ns | full run with the clock fanout split and the third repair round, clock figures |
-| Clock-pin slew | 150 ps at the typical corner | passes; 71.5 ps worst at a register at the slow corner | same |
-| Slew, capacitance, fanout | sign-off | passes (19 of 19 items) | electrical ECO record |
+| Core clock, slow corner with OCV | 8.333 ns | setup +0.133 ns (sign-off, `func`); `shift` +5.652 ns | release 1.0 record |
+| Hold, fast corner | met | +0.051 ns (sign-off, `func` and `shift`) | release 1.0 record |
+| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | release 1.0 record |
+| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.248 ns (record stream, slow corner) | release 1.0 record (sign-off and clock figures) |
+| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.372 to 2.923 ns at the slow corner (skew 0.551 ns over 9,999 registers, 0.05 ns over the aim from the arm to the east column), 1.051 to 1.254 ns at the fast corner; `pclk` 0.563 to 0.578 ns | release 1.0 record, clock figures |
+| Clock-pin slew | 150 ps at the typical corner | passes; 68.8 ps worst at a register at the slow corner | same |
+| Slew, capacitance, fanout | sign-off | passes (19 of 19 items) | release 1.0 record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
-| Outline | at most 3,786,827 um2 (locked goal), 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (3,786,827 um2, 1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core) | floorplan check, full sign-off run record |
+| Outline | at most 3,786,827 um2 (locked goal), 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (3,786,827 um2, 1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core); sign-off's goals pass | floorplan check, release 1.0 record |
 | Keep-out | north-east square, a fifth of the height | 307.69 um, grown to 308.16 x 309.96 um on the site and row grid; empty of cells, rows, wires and grid | floorplan check |
 | SRAM halo | clear of the kit's well rules | 2.04 um east and west, 2.415 um north and south, from the kit's rule file and the macro's layout | floorplan |
-| Lane regions | each lane's logic in its strip | every named lane cell in its strip after placement; 13 tie cells outside on the final layout (miss) | floorplan with SRAM halos, lane regions and the clock structure; full run with the clock fanout split and the third repair round |
+| Lane regions | each lane's logic in its strip | every named lane cell in its strip on the final layout (2,648, 2,648 and 2,650), and each camera interface's registers within 150 um of the west edge | release 1.0 record, floorplan check |
 | Pin edges, layers, order | cameras west, records east, APB and clocks south; team's order | as specified, 253 pins in the order of `flow/kutno_edg/pin_order.txt` | floorplan check, pin table |
-| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`), flushed by the scan shift simulation of the final netlist | full run with the clock fanout split and the third repair round |
+| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`), 10,086 flip-flops flushed by the scan shift simulation of the final netlist | release 1.0 record |
 | Four-state | no control output unknown after reset | passes on the final netlist | same |
 | Bit-slice registers | at least 95% within 5 um of their sites on the routed database, no timing exception | 100% of 1,989; no exception reaches them in either mode | same |
-| Cells | about 31,000 placed | 46,856 logic cells after synthesis without ABC buffers (830,227 um2); 61,461 on the final database | full sign-off run record and electrical ECO record |
-| Static IR drop | 3% per rail | 0.06% (0.76 mV) at 86.2 mW; sign-off's IR check passes | electrical ECO record |
-| Routing, antennas, grid, macros, power | sign-off | passed | electrical ECO record |
-| Structure, crossings, equivalence, RTL comparison, gate-level simulation | sign-off | passed | electrical ECO record |
-| LVS | no violation | passed | electrical ECO record, and the first routed run of the halos, regions and designed clock structure |
-| DRC | no violation | passed (every deck, no marker; density not checked by sign-off) on the first layout with the halos; on the ECO layout every deck but the latch-up deck finished with no marker | first routed run of the halos, regions and designed clock structure; electrical ECO record |
+| Cells | about 31,000 placed | 46,851 logic cells after synthesis (sign-off's count, without ABC buffers); 61,495 on the final database, 1,197,531 um2 | release 1.0 record |
+| Static IR drop | 3% per rail | 0.07% (0.81 mV) at 86.2 mW; sign-off's IR check passes | release 1.0 record |
+| Routing, antennas, grid, macros, power | sign-off | passed | release 1.0 record |
+| Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 26 of 30 and 18 of 20 in control logic on the default draw | release 1.0 record |
+| LVS | no violation | passed (10 of 10 items) | release 1.0 record |
+| DRC | no violation | main rules passed (3 of 3 items) in the release run; the extra rules not yet run on this layout (all passed on the first layout with the halos) | release 1.0 record |
 
 ## Verification
 
@@ -71,12 +69,29 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 |---|---|
 | `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; each project check on its bad input |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow to each stage, in `build/kutno_edg/` |
-| `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, timing exceptions on the bit-slice registers, clock figures in each mode at the slow and fast corners), then the hand-off views and their comparison with the block; every step runs, and the target fails at the end if any failed |
+| `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, timing exceptions on the bit-slice registers, clock figures in each mode at the slow and fast corners), then the hand-off views and their comparison with the block; every step runs, and the target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, stand-alone SDC of each mode), then the pin table checked against the team's pin order |
 | `make model` | the reference model's tests |
 
 `build/` may be a link to a cache folder.
 A stage reruns when the content of its inputs changes.
+
+## Release 1.0
+
+Release 1.0 is commit c3b79de, and the release 1.0 record in `runs/` gives its runs.
+On its layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS, and the project's own checks pass.
+
+| Hand-off file, in `build/kutno_edg/views/` | What it holds |
+|---|---|
+| `kutno_edg.gds` | the layout, with the kit's cells and SRAMs |
+| `kutno_edg.lef` | the abstract: outline, pins, obstructions, keep-out left open |
+| `kutno_edg_slow.lib`, `kutno_edg_fast.lib` | timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners |
+| `kutno_edg.v` | the final netlist |
+| `kutno_edg_slow.spef`, `kutno_edg_fast.spef` | parasitics at each corner |
+| `kutno_edg.sdc`, `kutno_edg_shift.sdc` | stand-alone constraints of the functional and scan shift modes |
+
+To build them, check out the commit and run `make signoff THREADS=8` (about four hours at 8 threads, most of it in routing and sign-off's DRC), or `make views` on an existing final database.
+*Kutno-EDG integration notes* describe the views, the pins and what the top level provides.
 
 ## Documents
 
