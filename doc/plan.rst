@@ -870,9 +870,9 @@ We ran the clock stage and its timing repair on the same placed database, once w
 We aimed at about 3 ns of insertion delay and 0.5 ns of skew at the slow corner, and the structure reaches both.
 The port registers are well inside the 0.5 ns that sign-off allows at every corner, by construction rather than by repair.
 These are placement figures.
-On the routed layout of release 1.0 (commit c3b79de), with sign-off's parasitics, ``clk`` reaches its registers in 2.372 to 2.923 ns at the slow corner (skew 0.551 ns, 0.05 ns over the aim) and in 1.051 to 1.254 ns at the fast corner, the SRAMs 0.22 ns before the registers' mean, and the worst port register lies 0.248 ns from its clock's mean (the record stream), where sign-off allows 0.5 ns.
-Timed on placement estimates, the same database has 0.334 ns of skew at the slow corner.
-The extra spread is in the arm to the east column: the extracted wires bring the east column's registers 0.236 ns earlier on average than the estimate does, and a lane's only 0.014 to 0.063 ns.
+On the routed layout of release 1.0 (commit c3b79de), with sign-off's parasitics, ``clk`` reaches its registers in 2.374 to 2.907 ns at the slow corner (skew 0.533 ns, 0.03 ns over the aim) and in 1.051 to 1.252 ns at the fast corner, the SRAMs 0.22 ns before the registers' mean, and the worst port register lies 0.254 ns from its clock's mean (the record stream), where sign-off allows 0.5 ns.
+Timed on placement estimates, the same database has 0.333 ns of skew at the slow corner.
+The extra spread is in the arm to the east column: the extracted wires bring the east column's registers 0.229 ns earlier on average than the estimate does, and a lane's only 0.007 to 0.037 ns.
 We balanced the structure on the estimates, and that arm is its longest wire, so padding it after routing would remove most of the extra spread (not tried).
 
 Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.

@@ -5,7 +5,7 @@ The electrical ECO record left one own check failing on an otherwise clean layou
 The database of each stage of that run showed where they moved: every tie lay in its strip after placement (``3_place``), and 11 of lane 1's and one of lane 2's were a few microns outside after the clock tree (``4_cts``), where the tree's legalizer had pushed them into the spine channel's rows and past the east end of the SRAM rows to make room for its buffers.
 A tie cell takes no part in timing, so every tie cell is now fixed (FIRM) where the regions left it at the end of placement (commit 46e8466).
 
-Every run below used 8 threads, in a fresh clone with an empty build folder unless it says otherwise.
+Every flow run below used 8 threads, in a fresh clone with an empty build folder unless it says otherwise, and the sign-off runs 5 or 6 cores.
 
 First clean run, commit 46e8466
 -------------------------------
@@ -37,12 +37,12 @@ The first version (commit 4d2f24e) ran the pass after the swaps and stopped with
 On the third round's database of the clean run the pass buffered four drivers, at 2.504, 2.270, 2.042 and 2.027 ns, and the stage rerouted 105 nets.
 
 The ECO and final stages were run again in the clone of the first clean run (``make final``; the earlier stages had the same inputs by content), and a run with ``--record`` on that database passed all 25 checks of the function, logic, layout and timing groups and wrote ``runs/signoff.csv``.
-The release run below then ran on the same database.
+A release run then ran on the same database.
 
-Release run on that database
+Release run on the ECO rerun
 ----------------------------
 
-``signoff run signoff/kutno_edg.toml --release`` on the database of the ECO rerun, with nothing pending and the shared limits beside the checkout (so ``lock`` ran), took 18 minutes at 6 cores:
+``signoff run signoff/kutno_edg.toml --release`` on the database of the ECO rerun, with nothing pending and the locked limits present (so ``lock`` ran), took 18 minutes at 6 cores:
 
 .. code-block:: text
 
@@ -58,7 +58,7 @@ Release run on that database
    PASS  record       19 of 19 items passed
    SIGNOFF PASS kutno_edg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-.. list-table:: Worst slack in sign-off's timing of the release run (ns)
+.. list-table:: Worst slack in sign-off's timing of the release run on the ECO rerun (ns)
    :header-rows: 1
 
    * - Mode
@@ -87,20 +87,77 @@ The worst setup path at the slow corner ends on a bit-slice register of lane 0's
 The final database has 61,495 cells and 1,197,531 um^2 of cell area, and draws 86.2 mW on the workload with a static drop of 0.81 mV (0.07%).
 On the same database the project's own checks passed: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
 
+A run of sign-off's DRC alone without ``--release`` (``--only drc``, which adds the kit's extra rules) was started on the same database and stopped after 54 minutes, to leave the machine's memory to the clean run below.
+By then the decks front, back, wells and extra 1, 2, 3 and 5 had finished, and their marker files, read here, hold no marker; extra 0 (NW.d, NW.f) and extra 4 (the latch-up rules) had not finished, and the run gave no verdict.
+
+Clean make signoff of commit c3b79de
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit c3b79de with the locked limits present.
+Up to the clock tree its stages gave the same figures as the first clean run, but the first report after global routing already differed (setup -1.585 ns against -1.567 ns before repair, at the same ``4_cts`` database), so the flow does not repeat exactly from global routing on, and this run's layout is its own.
+Its electrical ECO buffered six slow drivers (2.023 to 2.461 ns), the final stage read setup +0.274 ns and hold +0.050 ns, and the floorplan check's lane rule passed.
+
+On its database, beside the full run that ``make signoff`` started, a run with ``--record`` of the function, logic, layout and timing groups passed all 25 checks, and the release run followed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kutno_edg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Worst slack in sign-off's timing of the clean run (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - ``func``
+     - +0.275
+     - +1.734
+     - +2.515
+     - +0.146
+     - +0.087
+     - +0.041
+   * - ``shift``
+     - +5.757
+     - +6.686
+     - +7.213
+     - +0.197
+     - +0.107
+     - +0.041
+
+The final database has 61,479 cells and 1,197,468 um^2 of cell area, and draws 86.2 mW on the workload with a static drop of 0.81 mV (0.07%).
+This layout is release 1.0: ``runs/signoff.csv``, the layout picture and the figures of the README, the plan and the integration notes come from it.
+
+On the same database, run beside the full sign-off run, the project's own checks passed: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers; worst setup +0.299 ns on the flow's extraction, lane 0's correction), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
+
 Clock skew
 ----------
 
-At the slow corner ``clk`` reaches its registers in 2.372 to 2.923 ns (skew 0.551 ns), against 2.618 to 2.952 ns (0.334 ns) when the same database is timed with placement estimates.
-Grouped by band, the extracted wires move the east column's registers 0.236 ns earlier on average, and the lanes only 0.014 to 0.063 ns:
+On the clean run's layout ``clk`` reaches its registers in 2.374 to 2.907 ns at the slow corner (skew 0.533 ns), against 2.619 to 2.952 ns (0.333 ns) when the same database is timed with placement estimates.
+Grouped by band, the extracted wires move the east column's registers 0.229 ns earlier on average, and the lanes only 0.007 to 0.037 ns:
 
 .. code-block:: text
 
    band          registers   extracted (ns)        estimated (ns)        mean moved by
-   east column        3383   2.372-2.650 (2.468)   2.631-2.872 (2.704)   -0.236
-   g_lane[0]          2205   2.515-2.923 (2.742)   2.680-2.952 (2.773)   -0.032
-   g_lane[1]          2205   2.488-2.862 (2.695)   2.619-2.810 (2.709)   -0.014
-   g_lane[2]          2206   2.569-2.820 (2.710)   2.665-2.868 (2.772)   -0.063
+   east column        3383   2.374-2.639 (2.476)   2.631-2.871 (2.705)   -0.229
+   g_lane[0]          2205   2.510-2.907 (2.737)   2.680-2.952 (2.773)   -0.037
+   g_lane[1]          2205   2.410-2.863 (2.703)   2.619-2.811 (2.710)   -0.007
+   g_lane[2]          2206   2.614-2.833 (2.737)   2.666-2.869 (2.773)   -0.036
 
 The structure was balanced on the estimates, and its arm to the east column is the longest wire of the tree, so that arm is where an estimate that overstates the routed wire's delay counts most.
-The earliest registers are the record stream's port registers (2.259 to 2.273 ns, 0.248 ns before the mean) and the latest are lane 0's candidate queue, and the 0.05 ns over the plan's aim of 0.5 ns comes from that one arm.
+The earliest registers are the record stream's output registers (from 2.374 ns) and the latest are in lane 0's candidate queue (2.907 ns), and the 0.03 ns over the plan's aim of 0.5 ns comes from that one arm (the ECO rerun's layout gave 0.551 ns and the same pattern, the east column 0.236 ns earlier).
 Padding the east arm after routing would remove most of it, and was not tried.

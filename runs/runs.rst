@@ -127,7 +127,7 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas; 2 slew items over
      - 1,197,457
-   * - slow drivers buffered in the electrical ECO, release 1.0 (release 1.0 record)
+   * - slow drivers buffered in the electrical ECO, rerun of the ECO and final stages in the first clean run's clone (release 1.0 record)
      - frozen at a13120c
      - routed, GDS, sign-off with ``--release``
      - +0.133 (sign-off)
@@ -136,3 +136,12 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas; sign-off DRC main rules pass
      - 1,197,531
+   * - clean ``make signoff`` of commit c3b79de, release 1.0 (release 1.0 record)
+     - frozen at a13120c
+     - routed, GDS, sign-off with ``--release``
+     - +0.275 (sign-off)
+     - 0
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; sign-off DRC main rules pass
+     - 1,197,468

@@ -10,22 +10,22 @@ Configuration and table loads come in over APB on their own clock.
 
 ## Targets and results
 
-The design is **signed off** at release 1.0, commit c3b79de: on its layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not applicable), with nothing pending.
+The design is **signed off** at release 1.0, commit c3b79de: `make signoff` from a clean checkout of that commit built the layout, and on it `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not applicable), with nothing pending.
 The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze), and the flow of commit c3b79de gives the layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
 Every own check passes on that layout (floorplan and scan targets with the lane rule, bit-slice sites and exceptions, scan shift and four-state simulations, clock figures in each mode at the slow and fast corners, the views and their comparison).
-That layout was built in the clone of the first clean run of commit 46e8466, whose stages up to the third repair round have the same inputs by content, with the electrical ECO and final stages run again at c3b79de.
-At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, and they have not yet passed on this layout; sign-off does not check density.
+The flow does not repeat exactly from global routing on, so two runs of the same commit give slightly different layouts; the figures below are those of the clean run's layout.
+At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, and no run of them has finished on this layout yet; sign-off does not check density.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | setup +0.133 ns (sign-off, `func`); `shift` +5.652 ns | release 1.0 record |
-| Hold, fast corner | met | +0.051 ns (sign-off, `func` and `shift`) | release 1.0 record |
+| Core clock, slow corner with OCV | 8.333 ns | setup +0.275 ns (sign-off, `func`); `shift` +5.757 ns | release 1.0 record |
+| Hold, fast corner | met | +0.041 ns (sign-off, `func` and `shift`) | release 1.0 record |
 | Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | release 1.0 record |
-| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.248 ns (record stream, slow corner) | release 1.0 record (sign-off and clock figures) |
-| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.372 to 2.923 ns at the slow corner (skew 0.551 ns over 9,999 registers, 0.05 ns over the aim from the arm to the east column), 1.051 to 1.254 ns at the fast corner; `pclk` 0.563 to 0.578 ns | release 1.0 record, clock figures |
-| Clock-pin slew | 150 ps at the typical corner | passes; 68.8 ps worst at a register at the slow corner | same |
+| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.254 ns (record stream, slow corner) | release 1.0 record (sign-off and clock figures) |
+| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.374 to 2.907 ns at the slow corner (skew 0.533 ns over 9,999 registers, 0.03 ns over the aim from the arm to the east column), 1.051 to 1.252 ns at the fast corner; `pclk` 0.569 to 0.584 ns | release 1.0 record, clock figures |
+| Clock-pin slew | 150 ps at the typical corner | passes; 68.6 ps worst at a register at the slow corner | same |
 | Slew, capacitance, fanout | sign-off | passes (19 of 19 items) | release 1.0 record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
@@ -37,7 +37,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`), 10,086 flip-flops flushed by the scan shift simulation of the final netlist | release 1.0 record |
 | Four-state | no control output unknown after reset | passes on the final netlist | same |
 | Bit-slice registers | at least 95% within 5 um of their sites on the routed database, no timing exception | 100% of 1,989; no exception reaches them in either mode | same |
-| Cells | about 31,000 placed | 46,851 logic cells after synthesis (sign-off's count, without ABC buffers); 61,495 on the final database, 1,197,531 um2 | release 1.0 record |
+| Cells | about 31,000 placed | 46,851 logic cells after synthesis (sign-off's count, without ABC buffers); 61,479 on the final database, 1,197,468 um2 | release 1.0 record |
 | Static IR drop | 3% per rail | 0.07% (0.81 mV) at 86.2 mW; sign-off's IR check passes | release 1.0 record |
 | Routing, antennas, grid, macros, power | sign-off | passed | release 1.0 record |
 | Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 26 of 30 and 18 of 20 in control logic on the default draw | release 1.0 record |
