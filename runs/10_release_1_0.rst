@@ -87,8 +87,9 @@ The worst setup path at the slow corner ends on a bit-slice register of lane 0's
 The final database has 61,495 cells and 1,197,531 um^2 of cell area, and draws 86.2 mW on the workload with a static drop of 0.81 mV (0.07%).
 On the same database the project's own checks passed: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
 
-A run of sign-off's DRC alone without ``--release`` (``--only drc``, which adds the kit's extra rules) was started on the same database and stopped after 54 minutes, to leave the machine's memory to the clean run below.
-By then the decks front, back, wells and extra 1, 2, 3 and 5 had finished, and their marker files, read here, hold no marker; extra 0 (NW.d, NW.f) and extra 4 (the latch-up rules) had not finished, and the run gave no verdict.
+A run of sign-off's DRC alone without ``--release`` (``--only drc``, which adds the kit's extra rules) was started on the same database and stopped after 54 minutes, to leave the machine's memory to the clean run below, so it gave no verdict.
+Its two KLayout processes for extra 0 (NW.d, NW.f) and extra 4 (the latch-up rules) were not stopped with it and ran to the end, extra 4 after about 2.5 hours.
+The marker files of every deck (front, back, wells and extra 0 to 5), read here rather than judged by sign-off, hold no marker.
 
 Clean make signoff of commit c3b79de
 ------------------------------------
@@ -142,7 +143,20 @@ On its database, beside the full run that ``make signoff`` started, a run with `
 The final database has 61,479 cells and 1,197,468 um^2 of cell area, and draws 86.2 mW on the workload with a static drop of 0.81 mV (0.07%).
 This layout is release 1.0: ``runs/signoff.csv``, the layout picture and the figures of the README, the plan and the integration notes come from it.
 
-On the same database, run beside the full sign-off run, the project's own checks passed: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers; worst setup +0.299 ns on the flow's extraction, lane 0's correction), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
+The full sign-off run that ``make signoff`` started, with every check and the kit's extra DRC rules, took 2 hours 42 minutes at 8 cores (from 1 hour 25 minutes after the start), most of it in the DRC decks (9,722 s), and passed:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 787 s
+   PASS  drc          3 of 3 items passed, 9722 s
+         note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kutno_edg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own step of ``make signoff`` after it passed, and the target ended with status 0, 4 hours 17 minutes after it started: the floorplan check (lane rule and camera-interface rule included), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (no exception reaches the slice registers; worst setup +0.299 ns on the flow's extraction, lane 0's correction), the scan shift simulation (9 chains, 10,086 flip-flops), the four-state simulation, the clock figures in both modes at the slow and fast corners, ``make views`` with its pin-order check, and the view comparison.
+The views had been built in the same checkout from the same database shortly before, so ``make views`` found them up to date.
+The figures that the full run wrote to ``runs/signoff.csv`` equal those of the record run.
 
 Clock skew
 ----------

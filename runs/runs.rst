@@ -138,10 +138,10 @@ A dash means the stage did not produce the figure.
      - 1,197,531
    * - clean ``make signoff`` of commit c3b79de, release 1.0 (release 1.0 record)
      - frozen at a13120c
-     - routed, GDS, sign-off with ``--release``
+     - routed, GDS, full sign-off and sign-off with ``--release``
      - +0.275 (sign-off)
      - 0
      - +0.041 (sign-off, fast)
      - 0
-     - 0 router violations, 0 antennas; sign-off DRC main rules pass
+     - 0 router violations, 0 antennas; sign-off DRC passes with the extra rules
      - 1,197,468

@@ -14,7 +14,7 @@ The design is **signed off** at release 1.0, commit c3b79de: `make signoff` from
 The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze), and the flow of commit c3b79de gives the layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
 Every own check passes on that layout (floorplan and scan targets with the lane rule, bit-slice sites and exceptions, scan shift and four-state simulations, clock figures in each mode at the slow and fast corners, the views and their comparison).
 The flow does not repeat exactly from global routing on, so two runs of the same commit give slightly different layouts; the figures below are those of the clean run's layout.
-At a release of over 10,000 cells sign-off leaves out the kit's extra DRC rules, and no run of them has finished on this layout yet; sign-off does not check density.
+The full sign-off run of that `make signoff`, which also runs the kit's extra DRC rules that a release of over 10,000 cells leaves out, ends with SIGNOFF PASS as well (29 checks passed, the record written rather than compared); sign-off does not check density.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
@@ -42,7 +42,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Routing, antennas, grid, macros, power | sign-off | passed | release 1.0 record |
 | Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 26 of 30 and 18 of 20 in control logic on the default draw | release 1.0 record |
 | LVS | no violation | passed (10 of 10 items) | release 1.0 record |
-| DRC | no violation | main rules passed (3 of 3 items) in the release run; the extra rules not yet run on this layout (all passed on the first layout with the halos) | release 1.0 record |
+| DRC | no violation | passed (3 of 3 items) with the kit's extra rules in the full run, and with the main rules in the release run; density not checked by sign-off | release 1.0 record |
 
 ## Verification
 
@@ -79,7 +79,7 @@ A stage reruns when the content of its inputs changes.
 ## Release 1.0
 
 Release 1.0 is commit c3b79de, and the release 1.0 record in `runs/` gives its runs.
-On its layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS, and the project's own checks pass.
+`make signoff` from a clean checkout of the commit built the layout and the views and ran every check, sign-off's full run and each own check, and all passed; on that layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS.
 
 | Hand-off file, in `build/kutno_edg/views/` | What it holds |
 |---|---|
@@ -90,7 +90,7 @@ On its layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF P
 | `kutno_edg_slow.spef`, `kutno_edg_fast.spef` | parasitics at each corner |
 | `kutno_edg.sdc`, `kutno_edg_shift.sdc` | stand-alone constraints of the functional and scan shift modes |
 
-To build them, check out the commit and run `make signoff THREADS=8` (about four hours at 8 threads, most of it in routing and sign-off's DRC), or `make views` on an existing final database.
+To build them, check out the commit and run `make signoff THREADS=8` (4 hours 17 minutes at 8 threads for release 1.0, most of it in routing and in sign-off's DRC), or `make views` on an existing final database.
 *Kutno-EDG integration notes* describe the views, the pins and what the top level provides.
 
 ## Documents
