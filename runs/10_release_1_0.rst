@@ -5,7 +5,7 @@ The electrical ECO record left one own check failing on an otherwise clean layou
 The database of each stage of that run showed where they moved: every tie lay in its strip after placement (``3_place``), and 11 of lane 1's and one of lane 2's were a few microns outside after the clock tree (``4_cts``), where the tree's legalizer had pushed them into the spine channel's rows and past the east end of the SRAM rows to make room for its buffers.
 A tie cell takes no part in timing, so every tie cell is now fixed (FIRM) where the regions left it at the end of placement (commit 46e8466).
 
-Every flow run below used 8 threads, in a fresh clone with an empty build folder unless it says otherwise, and the sign-off runs 5 or 6 cores.
+Every flow run below used 8 threads, in a fresh clone with an empty build folder unless it says otherwise, and the sign-off runs 5 to 8 cores.
 
 First clean run, commit 46e8466
 -------------------------------
@@ -17,7 +17,8 @@ The flow repeated the previous run exactly up to placement (same cell count, are
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The project's own checks ran on (floorplan, slices, slice paths, scan shift, four-state) and passed.
+The project's own steps ran on: the floorplan check, slices, slice paths, scan shift, four-state, ``make views`` and the view comparison passed, and the four clock-figure steps failed, since they read the parasitics that the refused sign-off run had not written.
+The target therefore ended with status 2.
 A run of the function, logic, layout and timing groups with ``--record`` on the same database then failed one check:
 
 .. code-block:: text
