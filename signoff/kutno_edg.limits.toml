@@ -84,3 +84,8 @@ max = 48
 [[goal]]
 figure = "die_area_um2"
 max = 3786827
+
+# power recovery: at most 65 mW on the workload, against 86.2 mW at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 65

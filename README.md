@@ -10,6 +10,12 @@ Configuration and table loads come in over APB on their own clock.
 
 ## Targets and results
 
+Release 1.0's SIGNOFF PASS holds for its recorded layout, the one that the clean run of its release record built, and not for every layout that its commit can give.
+A clean `make signoff` of commit 676d358, whose flow is that of c3b79de, on another machine failed sign-off's slack check: recovery in `func` at the slow corner missed by 0.072 ns on 8 of 10,010 asynchronous endpoints (0.555 ns in all), on the reset net from `u_core_reset.reset_stage2_reg` to lane 1's peak stage, which repair had buffered with nothing in the plan to shape it.
+A run of the same commit here did not repeat the miss: its final stage read setup +0.133 ns and hold +0.051 ns, sign-off's slack check passed on its layout with the same figures, and the layout has the 61,495 cells and 1,197,531 um2 of the first clean run in the release 1.0 record (power 86.18 mW on the workload).
+The release stays as recorded, and its commit stays buildable.
+Release 1.1, under way, designs the reset's distribution as a tree and recovers power; the power goal of 65 mW that the specification now sets is open until then (`signoff/pending`).
+
 The design is **signed off** at release 1.0, commit c3b79de: `make signoff` from a clean checkout of that commit built the layout, and on it `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not applicable), with nothing pending.
 The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze), and the flow of commit c3b79de gives the layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
 Every own check passes on that layout (floorplan and scan targets with the lane rule, bit-slice sites and exceptions, scan shift and four-state simulations, clock figures in each mode at the slow and fast corners, the views and their comparison).
