@@ -14,8 +14,12 @@ export FLOW_THREADS := $(THREADS)
 export TMPDIR := /tmp
 
 # A stage's log takes everything it prints, and its last lines are shown when it fails.
+# OpenROAD runs with address-space randomization off: with it on, the clock tree builder
+# gave three different trees in seven runs of one placed database at 8 threads, and every
+# later stage then differed, while with it off eight runs gave the same tree.
+OPENROAD := setarch $(shell uname -m) -R openroad
 openroad_only = start=$$(date +%s); \
-  openroad -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }; \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }; \
   echo "$(1): $$(( $$(date +%s) - start )) s"
 
 define run
