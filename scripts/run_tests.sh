@@ -91,6 +91,12 @@ step slice_paths slice_paths
 step slice_paths_bad must_fail "set_multicycle_path at .* names the slice register" bad slice_paths \
   EXTRA_SDC=tests/cases/slice_paths_bad/multicycle.sdc
 
+# Power by group and unit on eleven rows taken from sign-off's power table of a release 1.0
+# layout, and the same rows cut short
+step power_report python3 scripts/power_report.py tests/power/instances.tsv
+step power_report_bad must_fail "POWER REPORT FAIL: .*cannot parse" bad python3 scripts/power_report.py \
+  tests/power/instances_cut.tsv
+
 echo
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
