@@ -8,6 +8,7 @@ module edg_camif
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cam_valid,
   input  logic [23:0] cam_data,
@@ -165,17 +166,33 @@ module edg_camif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_line_number <= '0;
       dropped_since <= 1'b0;
     end else begin
-      if (number_event) begin
-        next_line_number <= next_line_number + 16'd1;
-      end
       if (line_dropped_event) begin
         dropped_since <= 1'b1;
       end else if (start_event) begin
         dropped_since <= 1'b0;
       end
+    end
+  end
+
+  // Number clock gate
+  // The power report shows the line numbers holding through the workload on a running clock. They change only
+  // with number_event, which every start_event comes with, so they are clocked only then.
+  logic number_clk;
+
+  clock_gate u_number_gate (
+    .clk(clk),
+    .enable(number_event),
+    .test_enable(scan_en),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_line_number <= '0;
+    end else begin
+      next_line_number <= next_line_number + 16'd1;
     end
   end
 
@@ -191,11 +208,21 @@ module edg_camif
   logic        count_pointer;
   logic        read_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         entry_number[i] <= '0;
         entry_dropped[i] <= 1'b0;
+      end
+    end else if (start_event) begin
+      entry_number[start_pointer] <= next_line_number;
+      entry_dropped[start_pointer] <= dropped_since;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
         entry_error[i] <= 1'b0;
         entry_count[i] <= '0;
         entry_overflow[i] <= 1'b0;
@@ -206,8 +233,6 @@ module edg_camif
       read_pointer <= 1'b0;
     end else begin
       if (start_event) begin
-        entry_number[start_pointer] <= next_line_number;
-        entry_dropped[start_pointer] <= dropped_since;
         start_pointer <= ~start_pointer;
       end
       if (end_event) begin

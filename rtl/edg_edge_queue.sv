@@ -68,14 +68,31 @@ module edg_edge_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
+    end else if (take) begin
+      item_valid <= from_ring | bypass;
+    end
+  end
+
+  // Head clock gate
+  // The power report shows the head and pointers holding through the workload on a running clock. They change
+  // only while an item arrives or waits in the ring, and the enable leaves out item_ready, which comes from the
+  // calibration across the block.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(in_valid | (stored != '0)),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       item <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      if (take) begin
-        item_valid <= from_ring | bypass;
-      end
       if (from_ring) begin
         item <= entry[read_pointer];
       end else if (bypass) begin

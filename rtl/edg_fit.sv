@@ -10,6 +10,7 @@ module edg_fit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_token,
@@ -23,6 +24,28 @@ module edg_fit
   output lane_item_t  out_item
 );
 
+  // Pipeline clock gate
+  // The power report shows these registers holding in almost every workload cycle on a running clock, so
+  // they are clocked only while an item is in the pipeline or arriving. Data behind an invalid stage is never read.
+  logic pipeline_enable;
+  logic pipeline_clk;
+  logic pipe_s1_valid;
+  logic pipe_s2_valid;
+  logic pipe_s3_valid;
+  logic pipe_s4_valid;
+  logic pipe_s5_valid;
+  logic pipe_s6_valid;
+
+  assign pipeline_enable = in_valid | pipe_s1_valid | pipe_s2_valid | pipe_s3_valid | pipe_s4_valid | pipe_s5_valid
+                         | pipe_s6_valid;
+
+  clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(pipeline_enable),
+    .test_enable(scan_en),
+    .gated_clk(pipeline_clk)
+  );
+
   // Magnitudes and sign
   logic signed [15:0] numerator;
   logic signed [16:0] denominator;
@@ -32,7 +55,6 @@ module edg_fit
   logic               pipe_s1_negative;
   logic [15:0]        pipe_s1_denominator;
   logic [11:0]        pipe_s1_center;
-  logic               pipe_s1_valid;
   logic               pipe_s1_token;
   logic               pipe_s1_bank;
   logic               pipe_s1_rising;
@@ -42,7 +64,7 @@ module edg_fit
   assign numerator_magnitude = numerator[15] ? 16'd0 - in_numerator : in_numerator;
   assign denominator_magnitude = denominator[16] ? 17'd0 - in_denominator : in_denominator;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s1_magnitude <= '0;
       pipe_s1_negative <= 1'b0;
@@ -74,12 +96,11 @@ module edg_fit
   logic [17:0] pipe_s2_triple;
   logic        pipe_s2_negative;
   logic [11:0] pipe_s2_center;
-  logic        pipe_s2_valid;
   logic        pipe_s2_token;
   logic        pipe_s2_bank;
   logic        pipe_s2_rising;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s2_dividend <= '0;
       pipe_s2_denominator <= '0;
@@ -112,7 +133,6 @@ module edg_fit
   logic [17:0] pipe_s3_triple;
   logic        pipe_s3_negative;
   logic [11:0] pipe_s3_center;
-  logic        pipe_s3_valid;
   logic        pipe_s3_token;
   logic        pipe_s3_bank;
   logic        pipe_s3_rising;
@@ -120,7 +140,7 @@ module edg_fit
   assign less_sixteen = {1'b0, pipe_s2_dividend} - {3'b0, pipe_s2_denominator, 5'd0};
   assign less_thirty_two = {1'b0, pipe_s2_dividend} - {2'b0, pipe_s2_denominator, 6'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s3_remainder <= '0;
       pipe_s3_quotient <= '0;
@@ -167,7 +187,6 @@ module edg_fit
   logic [17:0] pipe_s4_triple;
   logic        pipe_s4_negative;
   logic [11:0] pipe_s4_center;
-  logic        pipe_s4_valid;
   logic        pipe_s4_token;
   logic        pipe_s4_bank;
   logic        pipe_s4_rising;
@@ -176,7 +195,7 @@ module edg_fit
   assign less_eight = {1'b0, pipe_s3_remainder} - {2'b0, pipe_s3_denominator, 4'd0};
   assign less_twelve = {1'b0, pipe_s3_remainder} - {1'b0, pipe_s3_triple, 3'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s4_remainder <= '0;
       pipe_s4_quotient <= '0;
@@ -224,7 +243,6 @@ module edg_fit
   logic [5:0]  pipe_s5_quotient;
   logic        pipe_s5_negative;
   logic [11:0] pipe_s5_center;
-  logic        pipe_s5_valid;
   logic        pipe_s5_token;
   logic        pipe_s5_bank;
   logic        pipe_s5_rising;
@@ -233,7 +251,7 @@ module edg_fit
   assign at_least_two = pipe_s4_remainder >= {1'b0, pipe_s4_denominator, 2'd0};
   assign at_least_three = pipe_s4_remainder >= {pipe_s4_triple, 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s5_quotient <= '0;
       pipe_s5_negative <= 1'b0;
@@ -265,7 +283,6 @@ module edg_fit
   logic signed [6:0] offset;
   logic [17:0]       position;
   logic [17:0]       pipe_s6_position;
-  logic              pipe_s6_valid;
   logic              pipe_s6_token;
   logic              pipe_s6_bank;
   logic              pipe_s6_rising;
@@ -273,7 +290,7 @@ module edg_fit
   assign offset = pipe_s5_negative ? -$signed({1'b0, pipe_s5_quotient}) : $signed({1'b0, pipe_s5_quotient});
   assign position = {pipe_s5_center, 6'd0} + 18'(offset);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_s6_position <= '0;
       pipe_s6_valid <= 1'b0;

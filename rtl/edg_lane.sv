@@ -54,6 +54,7 @@ module edg_lane
   edg_camif u_camif (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cam_valid(cam_valid),
     .cam_data(cam_data),
     .cam_last(cam_last),
@@ -281,6 +282,7 @@ module edg_lane
   edg_fit u_fit (
     .clk(datapath_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(head_valid),
     .in_token(head_token),
     .in_bank(head_bank),

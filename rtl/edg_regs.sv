@@ -77,12 +77,24 @@ module edg_regs
 
   assign start = state == IDLE && request;
 
+  // Transfer clock gate
+  // The power report shows the command, table and response registers holding through the workload on a
+  // running clock. They load only while a transfer is under way, so they are clocked only then.
+  logic transfer_clk;
+
+  clock_gate u_transfer_gate (
+    .clk(clk),
+    .enable(request || state != IDLE),
+    .test_enable(scan_en),
+    .gated_clk(transfer_clk)
+  );
+
   // Command, loaded from the bundle only while the request is seen
   logic [9:0]  command_address;
   logic        command_write;
   logic [31:0] command_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_address <= '0;
       command_write <= 1'b0;
@@ -215,7 +227,7 @@ module edg_regs
 
   assign table_issue = table_read_low || table_write_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= '0;
     end else begin
@@ -231,7 +243,7 @@ module edg_regs
 
   assign address_step = table_read_high || (table_write && |table_request);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_lane <= '0;
       table_tap <= 1'b0;
@@ -262,7 +274,7 @@ module edg_regs
   // Table read wait
   logic [2:0] table_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_wait <= '0;
     end else if (table_read_low) begin
@@ -319,7 +331,7 @@ module edg_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_high_hold <= '0;
     end else if (table_read_done) begin
@@ -364,7 +376,7 @@ module edg_regs
   end
 
   // Response, held without reset for the APB side to read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (access) begin
       cross_read_data <= read_value;
       cross_error <= access_error;

@@ -62,9 +62,19 @@ module edg_regs_camera
   assign accepted = access && write && !error;
 
   // Staged set
+  // The power report shows the staged set holding through the workload on a running clock, so it is clocked
+  // only by an accepted write to it.
   settings_t staged;
+  logic      staged_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(accepted && staged_register),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_enable <= 1'b0;
       staged <= '0;
@@ -138,12 +148,31 @@ module edg_regs_camera
   end
 
   // Line numbers, counted as the lane hands them out
+  // line_start comes from the camera interface across the block, so the count follows a register one cycle
+  // late, as the lane's own number does, and its gate opens on that register (power report).
+  logic        number_event;
+  logic        number_clk;
   logic [15:0] line_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      number_event <= 1'b0;
+    end else begin
+      number_event <= line_start && enable_now;
+    end
+  end
+
+  clock_gate u_number_gate (
+    .clk(clk),
+    .enable(number_event),
+    .test_enable(scan_en),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_number <= '0;
-    end else if (line_start && enable_now) begin
+    end else begin
       line_number <= line_number + 16'd1;
     end
   end
@@ -158,6 +187,7 @@ module edg_regs_camera
   edg_regs_counter u_line_errors (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .increment({3'd0, line_error_event}),
     .count(line_errors)
   );
@@ -165,6 +195,7 @@ module edg_regs_camera
   edg_regs_counter u_lines_dropped (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .increment({3'd0, line_dropped_event}),
     .count(lines_dropped)
   );
@@ -172,6 +203,7 @@ module edg_regs_camera
   edg_regs_counter u_records_dropped (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .increment({3'd0, record_dropped_event}),
     .count(records_dropped)
   );
@@ -179,6 +211,7 @@ module edg_regs_camera
   edg_regs_counter u_edge_overflows (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .increment({3'd0, edge_overflow_event}),
     .count(edge_overflows)
   );
@@ -186,6 +219,7 @@ module edg_regs_camera
   edg_regs_counter u_shadow_overflows (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .increment(line_done ? shadow_overflow_count : 4'd0),
     .count(shadow_overflows)
   );

@@ -51,12 +51,26 @@ module edg_track
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-        position_q <= '0;
       end else if (selected) begin
         valid_q <= !in_item.token && !in_item.rising;
-        if (!in_item.token && !in_item.rising) begin
-          position_q <= in_item.position;
-        end
+      end
+    end
+
+    // Position clock gate, for the power report's idle registers
+    logic position_clk;
+
+    clock_gate u_position_gate (
+      .clk(clk),
+      .enable(selected && !in_item.token && !in_item.rising),
+      .test_enable(scan_en),
+      .gated_clk(position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+      end else begin
+        position_q <= in_item.position;
       end
     end
 
@@ -77,13 +91,31 @@ module edg_track
       pair_token <= 1'b0;
       pair_camera <= '0;
       pair_bank <= 1'b0;
-      pair_width <= '0;
-      pair_centre <= '0;
     end else begin
       pair_shadow <= close_shadow;
       pair_token <= in_valid && in_item.token;
       pair_camera <= in_item.camera;
       pair_bank <= in_item.bank;
+    end
+  end
+
+  // Shadow clock gates
+  // The power report shows the shadow's width, centre and distances holding through the workload on a running
+  // clock. They are read only with pair_shadow or match_shadow, so each stage loads only with its shadow.
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(close_shadow),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_width <= '0;
+      pair_centre <= '0;
+    end else begin
       pair_width <= shadow_width;
       pair_centre <= shadow_centre;
     end
@@ -122,14 +154,29 @@ module edg_track
       match_shadow <= 1'b0;
       match_token <= 1'b0;
       match_camera <= '0;
+    end else begin
+      match_shadow <= pair_shadow;
+      match_token <= pair_token;
+      match_camera <= pair_camera;
+    end
+  end
+
+  logic match_clk;
+
+  clock_gate u_match_gate (
+    .clk(clk),
+    .enable(pair_shadow),
+    .test_enable(scan_en),
+    .gated_clk(match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
       match_width <= '0;
       match_centre <= '0;
       match_distance <= '0;
       match_near <= '0;
     end else begin
-      match_shadow <= pair_shadow;
-      match_token <= pair_token;
-      match_camera <= pair_camera;
       match_width <= pair_width;
       match_centre <= pair_centre;
       match_distance <= distance;
