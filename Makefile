@@ -71,19 +71,19 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)
 
 $(BUILD)/5_2_route_repair.stamp: $(BUILD)/5_route.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_4_eco.stamp: $(BUILD)/5_3_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_5_eco.stamp: $(BUILD)/5_4_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/extract.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_5_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl flow/extract.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl flow/extract.tcl flow/check_timing.tcl)
 
 # SRAM views
 # The kit gives A_DOUT a max_capacitance of 6.4e-14 pF, which is 64 fF written in farads,
@@ -127,8 +127,12 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp | $(BUILD)/5_2_route_repair.odb
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.stamp | $(BUILD)/5_3_eco.odb
 	export REPAIR_IN=5_3_eco REPAIR_OUT=5_4_eco; $(call run,flow/route_repair.tcl,$(BUILD)/logs/5_4_eco.log)
 
+# The ECO runs up to three times, and a round whose input meets every closure margin on its
+# extracted wires passes it on unchanged.
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.stamp | $(BUILD)/5_4_eco.odb
-	$(call run,flow/eco.tcl,$(BUILD)/logs/5_5_eco.log)
+	export ECO_IN=5_4_eco ECO_OUT=5_5_eco_1; $(call run,flow/eco.tcl,$(BUILD)/logs/5_5_eco_1.log)
+	export ECO_IN=5_5_eco_1 ECO_OUT=5_5_eco_2; $(call run,flow/eco.tcl,$(BUILD)/logs/5_5_eco_2.log)
+	export ECO_IN=5_5_eco_2 ECO_OUT=5_5_eco; $(call run,flow/eco.tcl,$(BUILD)/logs/5_5_eco.log)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp | $(BUILD)/5_5_eco.odb
 	$(call run,flow/final.tcl,$(BUILD)/logs/6_final.log)

@@ -1,26 +1,42 @@
-# Stage 5, last part: electrical ECO on the routed database
+# Stage 5, last part: electrical and timing ECO on the routed database
 source flow/lib.tcl
 
 # The repair rounds leave a pin or two over a limit, where the antenna diodes that a round
 # adds after its repair sit on a net that it has just buffered: the run of commit 9cd7cb4
 # ended with one buffer driving 319.5 fF against 300. This stage repairs slew, capacitance
-# and fanout only, on the extracted wires with the diodes, and touches no timing path
-# that it does not have to.
+# and fanout on the extracted wires with the diodes, and timing only where the extracted
+# slack of a mode is under the closure margins. The Makefile runs it up to three times,
+# and a round whose input already meets every margin copies it unchanged.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_4_eco"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_5_eco"}]
+
 read_corner_libraries
-read_db $build/5_4_eco.odb
+read_db $build/$eco_in.odb
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 
-exec env DATABASE=$build/5_4_eco.odb SPEF_PREFIX=$build/5_4_eco \
+exec env DATABASE=$build/$eco_in.odb SPEF_PREFIX=$build/$eco_in \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
+set worst [check_extracted_timing ${eco_out}_before $build/$eco_in.odb $build/$eco_in]
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_4_eco_$corner.spef
+  read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
-report_stage 5_5_eco_before
+report_stage ${eco_out}_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+set setup_short [expr {[dict get $worst setup] < $closure_setup_ns}]
+set hold_short [expr {[dict get $worst hold] < $closure_hold_ns}]
+puts [format "eco: %s extracted, worst setup %.3f ns, hold %.3f ns, %d electrical violations" \
+  $eco_in [dict get $worst setup] [dict get $worst hold] $electrical]
+if {!$electrical && !$setup_short && !$hold_short} {
+  puts "eco: $eco_in meets the closure margins, copied unchanged"
+  file copy -force $build/$eco_in.odb $build/$eco_out.odb
+  exit
+}
 
 # Nets whose pins are new, gone or moved are rerouted.
 proc pin_sets {} {
@@ -100,7 +116,7 @@ puts "eco: $swapped buffers swapped for the next size"
 # are loaded again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_4_eco_$corner.spef
+  read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 
 # A buffer that this repair adds drives a net that only the placement estimate knows. In
@@ -109,6 +125,18 @@ foreach corner {slow fast} {
 # least sg13g2_buf_2 (600 fF) here.
 set_dont_use [concat $dont_use sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
+
+# Timing, only where a mode's extracted slack is under its margin. The setup margin covers
+# the gap between the placement estimate of a changed net and its routed extraction.
+if {$setup_short} {
+  repair_timing -setup -setup_margin [expr {$closure_setup_ns + 0.15}] -repair_tns 100
+}
+if {$hold_short} {
+  repair_timing -hold -hold_margin [expr {$closure_hold_ns + 0.03}]
+}
+if {$setup_short || $hold_short} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -128,15 +156,15 @@ dict for {name entries} [pin_sets] {
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
   incr rounds
 }
-check_antennas -report_file $build/reports/5_5_eco_antennas.txt
+check_antennas -report_file $build/reports/${eco_out}_antennas.txt
 
 filler_placement $fill_cells
 check_placement -verbose
-finish_stage 5_5_eco
+finish_stage $eco_out

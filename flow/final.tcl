@@ -27,3 +27,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
 report_stage 6_final
+
+# Each mode as sign-off times it. A miss is printed, not raised, so that make signoff still
+# runs sign-off, the own checks and the views on this layout, and fails at its end.
+set worst [check_extracted_timing 6_final $build/6_final.odb $build/6_final]
+set setup_ns [dict get $worst setup]
+set hold_ns [dict get $worst hold]
+if {$setup_ns < 0 || $hold_ns < 0} {
+  puts [format "final: TIMING MISS, worst setup %.3f ns and hold %.3f ns over both modes and corners, see %s" \
+    $setup_ns $hold_ns $build/reports/6_final_*.timing]
+} elseif {$setup_ns < $closure_setup_ns || $hold_ns < $closure_hold_ns} {
+  puts [format "final: timing met, but under the closure margins (setup %.3f ns against %.2f, hold %.3f ns against %.2f)" \
+    $setup_ns $closure_setup_ns $hold_ns $closure_hold_ns]
+} else {
+  puts [format "final: timing met in both modes, worst setup %.3f ns and hold %.3f ns" $setup_ns $hold_ns]
+}

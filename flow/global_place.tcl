@@ -23,5 +23,5 @@ stitch_scan_chains [list clk $scan_chains_clk pclk $scan_chains_pclk] $sync_firs
   $build/reports/scan_chains.txt
 
 estimate_parasitics -placement
-check_constrained
+check_constrained {*/SCE}
 finish_stage 3_1_place_gp -floorplanning

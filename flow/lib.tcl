@@ -52,21 +52,16 @@ proc read_constraints {mode} {
   }
 }
 
-# The flow leaves scan_en free, timed in each domain with the scan ports' budget, so that
-# repair buffers its net and fixes hold on the shift paths too. Sign-off holds it constant
-# in each mode instead.
+# Sign-off holds scan_en at 0 in func and at 1 in shift, so it never times the net itself.
+# The flow lets it toggle, so that one session times the scan inputs of the flops (shift's
+# hold paths) beside their functional inputs, and repair_design buffers the net. The port's
+# own paths are false: timed against clk they showed -0.43 ns into the clock gates' test
+# enables after every extraction, and hold repair put delay cells on the net, neither of
+# which sign-off sees.
 proc free_scan_enable {} {
   set port [get_ports scan_en]
   unset_case_analysis $port
-  foreach clock {clk pclk} {
-    set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
-    set_input_delay -clock $clock -max $budget -add_delay $port
-    set_input_delay -clock $clock -min 0.0 -add_delay $port
-  }
-  # Each domain takes scan_en against its own clock, so the other clock's delay is not a path.
-  set_false_path -from [get_clocks clk] -through $port -to [get_clocks pclk]
-  # The same holds from pclk's delay to the clk domain.
-  set_false_path -from [get_clocks pclk] -through $port -to [get_clocks clk]
+  set_false_path -from $port
 }
 
 # Setup at the slow corner, hold at the fast one
@@ -172,9 +167,25 @@ proc check_supplies {args} {
 }
 
 # Endpoints without a clocked requirement, registers without a clock and outputs without
-# a delay all fail the stage.
-proc check_constrained {} {
-  set faults [sta::check_timing_cmd 0 1 0 1 1 0 0]
+# a delay all fail the stage. Under the flow's free scan_en the test enables of the flops
+# and clock gates have no timed path, so the stages exempt them, and the check of each
+# mode's own SDC covers them.
+proc check_constrained {{exempt_pins {}}} {
+  set faults {}
+  foreach fault [sta::check_timing_cmd 0 1 0 1 1 0 0] {
+    set objects [lmap object [lrange $fault 1 end] {
+      set exempt 0
+      foreach pattern $exempt_pins {
+        if {[string match $pattern $object]} {
+          set exempt 1
+        }
+      }
+      expr {$exempt ? [continue] : $object}
+    }]
+    if {[llength $objects]} {
+      lappend faults [list [lindex $fault 0] {*}$objects]
+    }
+  }
   foreach fault $faults {
     puts [lindex $fault 0]
     foreach object [lrange $fault 1 10] {
@@ -286,4 +297,77 @@ proc join_regions {{by connection}} {
     incr joined
   }
   puts "regions: $joined cells joined a region"
+  pull_into_regions
+}
+
+# A cell that repair left straddling its region's edge stopped the legalizer with DPL-0017
+# on another cell nearby (two rebuffer cells at the east column's west edge in the run of
+# the register clock gates), so each such cell first moves into the nearest box of its region.
+proc pull_into_regions {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach boundary [[$group getRegion] getBoundaries] {
+      set new_x [expr {min(max($x, [$boundary xMin]), [$boundary xMax] - $width)}]
+      set new_y [expr {min(max($y, [$boundary yMin]), [$boundary yMax] - $height)}]
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $new_x $new_y]
+        set best_distance $distance
+      }
+    }
+    if {$best_distance > 0} {
+      $inst setLocation {*}$best
+      incr moved
+    }
+  }
+  puts "regions: $moved cells moved into their regions"
+}
+
+# Each mode's slack on a routed database, timed with sign-off's SDC in a session of its own
+# (a second SDC read into one session left the first one's exceptions behind). Returns the
+# worst setup and hold slack over the modes and corners.
+proc check_extracted_timing {stage database spef_prefix} {
+  global build
+  set threads [expr {max(1, $::env(FLOW_THREADS) / 2)}]
+  set commands {}
+  foreach mode {func shift} {
+    file delete $build/reports/${stage}_$mode.timing
+    lappend commands "env MODE=$mode STAGE=$stage DATABASE=$database SPEF_PREFIX=$spef_prefix\
+      openroad -exit -no_init -threads $threads flow/check_timing.tcl\
+      > $build/logs/${stage}_$mode.timing.log 2>&1 &"
+  }
+  exec bash -c "[join $commands { }] wait"
+  set worst [dict create setup 1e9 hold 1e9]
+  foreach mode {func shift} {
+    set file $build/reports/${stage}_$mode.timing
+    if {![file exists $file]} {
+      error "timing: no figures from $mode, see $build/logs/${stage}_$mode.timing.log"
+    }
+    set channel [open $file]
+    set lines [lrange [split [string trim [read $channel]] \n] 1 end]
+    close $channel
+    if {[llength $lines] != 4} {
+      error "timing: $file holds [llength $lines] figures, not 4"
+    }
+    foreach line $lines {
+      lassign [split $line \t] line_mode corner check wns tns violators
+      puts [format "%s %s: %s %s WNS %.3f ns, TNS %.3f ns, %d endpoints negative" \
+        $stage $line_mode $corner $check $wns $tns $violators]
+      if {$wns < [dict get $worst $check]} {
+        dict set worst $check $wns
+      }
+    }
+  }
+  return $worst
 }

@@ -21,6 +21,7 @@ set_dont_use $dont_use
 # and left 13 pins over the slew limit and 6 over capacitance.
 exec env DATABASE=$build/$stage_in.odb SPEF_PREFIX=$build/$stage_in \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
+check_extracted_timing ${stage_out}_before $build/$stage_in.odb $build/$stage_in
 remove_fillers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${stage_in}_$corner.spef

@@ -34,6 +34,11 @@ set place_density 0.60
 set setup_margin_ns 0.05
 set hold_margin_ns 0.05
 
+# Closure
+# The ECO rounds end when the extracted slack in every mode and corner reaches these.
+set closure_setup_ns 0.1
+set closure_hold_ns 0.03
+
 # Scan
 set scan_chains_clk 8
 set scan_chains_pclk 1
