@@ -65,7 +65,7 @@ $(BUILD)/3_place.stamp: $(BUILD)/3_1_place_gp.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/place.tcl)
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/kutno_edg/clock.tcl flow/kutno_edg/clock_local.tcl flow/kutno_edg/clock_procs.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/cts.tcl flow/cts_repair.tcl flow/kutno_edg/reset_tree.tcl flow/kutno_edg/clock.tcl flow/kutno_edg/clock_local.tcl flow/kutno_edg/clock_procs.tcl)
 
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)

@@ -7,6 +7,7 @@ read_constraints func
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+source flow/kutno_edg/reset_tree.tcl
 source flow/kutno_edg/clock.tcl
 
 set_placement_padding -global -left 1 -right 1
