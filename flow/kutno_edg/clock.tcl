@@ -97,7 +97,9 @@ foreach lane {0 1 2} {
 # From the clk pin the trunk climbs the spine to a hub at the mean height of the taps. Each
 # tap then has an arm of its own from the hub with the same number of buffers, spread
 # evenly over its length, so the four arms match and only their wire differs.
-set trunk_step [expr {round(450 * $dbu)}]
+# A step of 350 um keeps the slew at the far end within the trunk's bound on the placement
+# estimate, which charges 2.5 ohm/um, about four times the routed Metal4 and Metal5.
+set trunk_step [expr {round(350 * $dbu)}]
 set pin_y [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yMax]
 set hub_y [expr {round(([tcl::mathop::+ {*}[lmap group $groups {lindex $tap_site($group) 1}]]) / 4.0)}]
 
@@ -204,7 +206,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_leaf_fanout \
   -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # Fanout
 # The tree builder left some of its upper buffers (the pclk root, the record-stream port
@@ -241,36 +243,57 @@ foreach name $gated_nets {
 # Some sinks still hang on a leaf several hundred microns away, such as a queue's clock
 # gates and the few free registers of a lane at the strip's east end, with up to 400 ps of
 # slew at the slow corner. Each sink farther than 300 um from its driver gets a buffer
-# beside it, shared with up to seven others, before the branches are balanced.
+# between them, shared with up to seven others, before the branches are balanced. The group
+# hangs from the highest buffer above its leaf that lies no farther from it, so that it
+# arrives early and padding brings it to time: hung from the leaf, the east-end registers of
+# lanes 0 and 1 came 0.9 ns late, and the balance padded their neighbours after them.
 source flow/kutno_edg/clock_local.tcl
-buffer_far_clock_sinks 300 60 [lindex $cts_buffers 0]
+buffer_far_clock_sinks 300 60
+
+# Buffer sizes
+# Every clock buffer gets the smallest cell that holds the slew of its loads at the slow
+# corner, deepest first. The bounds sit below the specification's 150 ps at the sinks, since
+# routed wires come out longer than the placement estimate.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_roots [list $clock_port_net [[$block findBTerm pclk] getNet]]
+set resized [size_clock_buffers [clock_buffers $clock_roots] $cts_sizes $cts_sink_slew $cts_inner_slew]
+puts "clock: $resized buffers resized"
+
+# Every register shares the trunk, an arm and often a port branch, so these few buffers
+# take a tighter bound. That takes about 0.1 ns per stage out of the whole tree's insertion
+# delay for a few microwatts.
+set shared_levels [lmap level [clock_buffers $clock_roots] {
+  lmap inst $level {
+    expr {[regexp {^clk_(trunk|lane\d|east)(_ports)?_\d+$} [$inst getName]] ? $inst : [continue]}
+  }
+}]
+size_clock_buffers $shared_levels $cts_sizes $cts_sink_slew $cts_trunk_slew
+report_clock_cells [clock_buffers $clock_roots]
 
 # Branch balance
 # The tree builder balances each net on its own, so a branch behind a clock gate arrives
 # later than the free registers beside the gate, and the east arm earlier than the lanes.
-# Early branches are padded with buffers against their arrival at the slow corner with
-# placement parasitics, where one sg13g2_buf_8 in a chain takes 0.1 ns, which is also the
-# gap that we leave. The first walks close most of each gap. Legalizing then spreads the
-# stacked padding buffers, which slows long chains, so the last walk runs on the legal
-# placement.
-set_propagated_clock [all_clocks]
+# Early branches are padded with small buffers against their arrival at the slow corner
+# with placement parasitics, one unit of delay per buffer. The first walks close most of
+# each gap. Legalizing then spreads the stacked padding buffers, which slows long chains, so
+# the last walk runs on the legal placement.
 set padding 0
 foreach share {0.6 0.9} {
   estimate_parasitics -placement
-  incr padding [balance_tree $clock_port_net 0.1 0.1 $share [lindex $cts_buffers 0]]
+  incr padding [balance_tree $clock_port_net 0.1 $cts_pad_delay $share $cts_pad_buffer]
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-incr padding [balance_tree $clock_port_net 0.1 0.1 1.0 [lindex $cts_buffers 0]]
+incr padding [balance_tree $clock_port_net 0.1 $cts_pad_delay 1.0 $cts_pad_buffer]
 puts "clock: $padding padding buffers"
 
 # SRAM clock pins
-# Each SRAM clock pin joins the nearest net of its own gate's tree that lies two buffer
-# levels above the registers and has room for one more sink. The SRAM then sees the clock
-# about 0.25 ns ahead of the registers at the slow corner, which gives A_DOUT that much
-# more time to reach the word register; with one level the word registers missed setup by
-# 0.044 ns after repair.
+# Each SRAM clock pin joins the nearest net of its own gate's tree that lies one buffer
+# level above the registers and has room for one more sink. A level of the sized tree takes
+# about 0.3 ns at the slow corner, so the SRAM sees the clock that much ahead of the
+# registers, which gives A_DOUT more time to reach the word register.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $cts_leaf_fanout} {
@@ -278,7 +301,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-        && [levels_above_registers $net 2]} {
+        && [levels_above_registers $net 1]} {
       lappend clock_nets [list $net $iterm [tree_source $net]]
     }
   }
@@ -308,3 +331,12 @@ foreach entry $sram_clock_pins {
   puts [format "clock: %s/A_CLK on %s, %.0f um from its driver" \
     [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Slew after padding
+# Padding and the SRAM pins add load to nets that were sized without it, and legalizing
+# spreads the last padding, so any buffer over its bound now takes the next larger cell.
+detailed_placement
+estimate_parasitics -placement
+set resized [size_clock_buffers [clock_buffers $clock_roots] $cts_sizes $cts_sink_slew $cts_inner_slew 1]
+puts "clock: $resized buffers enlarged"
+report_clock_cells [clock_buffers $clock_roots]

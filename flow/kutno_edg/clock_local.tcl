@@ -2,17 +2,69 @@
 # On the first routed run the tree builder had hung the registers of lane 2's camera
 # interface straight on a level-6 net 770 um long, with 844 ps of slew at the typical
 # corner. Each register or gate that lies farther than a limit from its net's driver gets a
-# buffer beside it, shared with the far sinks of the same net around it, up to the kit's
-# fanout limit of 8. The tree's own buffers are left out, since the tree builder spaces them.
-proc buffer_far_clock_sinks {limit_um cluster_um buffer_cell} {
+# buffer on the way to it, shared with the far sinks of the same net around it, up to the
+# kit's fanout limit of 8. The tree's own buffers are left out, since the tree builder spaces
+# them.
+# The nets that a sink can hang from, from its own net up through the buffers above it.
+# The walk ends at a clock gate, whose weak output must drive nothing far, and at a tap or
+# port branch, whose nets are the trunk's.
+proc clock_ancestors {net} {
+  set found [list $net]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+        || [regexp {^clk_(trunk|lane\d|east)} [$driver getName]]} {
+      return $found
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return $found
+    }
+    set above ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} {
+      return $found
+    }
+    lappend found $net
+  }
+}
+
+# The highest of those nets whose driver lies no farther than the given distance from a
+# site and that has room for one more load
+proc highest_start {net x y reach} {
+  set best $net
+  foreach candidate [clock_ancestors $net] {
+    set loads 0
+    set driver ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $reach && $loads < $::cts_leaf_fanout} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc buffer_far_clock_sinks {limit_um cluster_um} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set limit [expr {round($limit_um * $dbu)}]
   set reach [expr {round($cluster_um * $dbu)}]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  if {$master eq "NULL"} {
-    error "clock: no cell $buffer_cell"
-  }
   set count 0
   set moved 0
   set nets {}
@@ -72,17 +124,44 @@ proc buffer_far_clock_sinks {limit_um cluster_um buffer_cell} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
-      set name clkfar_$count
-      set buffer [odb::dbInst_create $block $master $name]
-      set width [[$buffer getMaster] getWidth]
-      set height [[$buffer getMaster] getHeight]
-      $buffer setLocation [expr {round($sum_x / double([llength $group]) - $width / 2)}] \
-        [expr {round($sum_y / double([llength $group]) - $height / 2)}]
-      $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block ${name}_net]
-      $new_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $new_net
+      # A group hangs from the highest net above its leaf whose driver is no farther away.
+      # Its chain arrives a buffer level later for every 300 um or so, and on the leaf this
+      # made a register at the far end of a strip 0.9 ns late, which the balance then passed
+      # on to its neighbours. Starting higher up makes the chain early instead, and padding
+      # can correct that.
+      set x [expr {$sum_x / double([llength $group])}]
+      set y [expr {$sum_y / double([llength $group])}]
+      set input_net [highest_start $net $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found start_x start_y
+        }
+      }
+
+      # The driver's wire is cut into equal pieces of at most the limit, with the group's
+      # buffer at the last cut, since a small buffer cannot hold the slew over several
+      # hundred microns. A group up to twice the limit away thus gets one buffer halfway.
+      set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+      set pieces [expr {max(2, int(ceil($distance / double($limit))))}]
+      set rise [expr {abs($y - $start_y)}]
+      for {set step 1} {$step < $pieces} {incr step} {
+        set along [expr {$distance * $step / double($pieces)}]
+        if {$along <= $rise} {
+          set buffer_x $start_x
+          set buffer_y [expr {$start_y + ($y > $start_y ? $along : -$along)}]
+        } else {
+          set buffer_x [expr {$start_x + ($x > $start_x ? 1 : -1) * ($along - $rise)}]
+          set buffer_y $y
+        }
+        set name clkfar_${count}_$step
+        if {$step == $pieces - 1} {
+          set name clkfar_$count
+        }
+        set buffer [place_buffer $name $buffer_x $buffer_y]
+        [$buffer findITerm A] connect $input_net
+        set input_net [[$buffer findITerm X] getNet]
+      }
+      set new_net $input_net
       foreach entry $group {
         set iterm [lindex $entry 0]
         $iterm disconnect
@@ -92,5 +171,34 @@ proc buffer_far_clock_sinks {limit_um cluster_um buffer_cell} {
       incr moved [llength $group]
     }
   }
-  puts "clock: $count local buffers for $moved sinks farther than $limit_um um from their drivers"
+  puts "clock: $count local buffers for $moved sinks farther than $limit_um um from their drivers,\
+    [drop_idle_clock_buffers] buffers left idle removed"
+}
+
+# Buffers that drive nothing once their sinks have moved up the tree
+proc drop_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+        continue
+      }
+      set inst [[lindex $iterms 0] getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr dropped
+      set again 1
+    }
+  }
+  return $dropped
 }

@@ -373,3 +373,129 @@ proc split_clock_fanout {limit buffer_cell} {
   }
   return $split
 }
+
+# The clock buffers below a set of nets in levels, deepest first. A clock gate passes the
+# walk on without being counted.
+proc clock_buffers {root_nets} {
+  set found {}
+  set seen {}
+  set queue [lmap net $root_nets {list $net 0}]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_register $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set below $depth
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found [list $inst $depth]
+        set below [expr {$depth + 1}]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $below]
+        }
+      }
+    }
+  }
+  set levels {}
+  foreach entry $found {
+    dict lappend levels [lindex $entry 1] [lindex $entry 0]
+  }
+  return [lmap depth [lsort -integer -decreasing [dict keys $levels]] {dict get $levels $depth}]
+}
+
+# The loads of a buffer with the slew that each may see: the sink bound at register, SRAM
+# and clock gate pins, the inner bound at buffer inputs
+proc load_bounds {inst sink_bound inner_bound} {
+  set bounds {}
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set bound $sink_bound
+    if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set bound $inner_bound
+    }
+    lappend bounds [get_pins [plain_name $load]/[[$iterm getMTerm] getName]] $bound
+  }
+  return $bounds
+}
+
+proc slews_within {bounds} {
+  foreach {pin bound} $bounds {
+    if {[get_property $pin slew_max] > $bound} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gives each buffer the smallest of the cells, listed from small to large, under which every
+# load's slew at the slow corner is within its bound. Levels go deepest first, so each buffer
+# sees the input pins of the cells that it drives as they will stay. A new cell drops the
+# estimated wire of its input net, so the wires are estimated again before each level. With
+# grow_only a buffer never gets a smaller cell than it has.
+proc size_clock_buffers {levels cells sink_bound inner_bound {grow_only 0}} {
+  set db [ord::get_db]
+  set changed 0
+  set over {}
+  foreach level $levels {
+    if {![llength $level]} {
+      continue
+    }
+    estimate_parasitics -placement
+    foreach inst $level {
+      set bounds [load_bounds $inst $sink_bound $inner_bound]
+      set current [[$inst getMaster] getName]
+      set candidates $cells
+      if {$grow_only} {
+        if {[slews_within $bounds]} {
+          continue
+        }
+        set candidates [lrange $cells [expr {[lsearch -exact $cells $current] + 1}] end]
+      }
+      set chosen ""
+      foreach cell $candidates {
+        if {[[$inst getMaster] getName] ne $cell} {
+          $inst swapMaster [$db findMaster $cell]
+        }
+        if {[slews_within $bounds]} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        lappend over [plain_name $inst]
+      }
+      if {[[$inst getMaster] getName] ne $current} {
+        incr changed
+      }
+    }
+  }
+  estimate_parasitics -placement
+  if {[llength $over]} {
+    puts "clock: [llength $over] buffers over their slew bound at the largest cell, such as [lrange $over 0 4]"
+  }
+  return $changed
+}
+
+# Clock buffers by cell
+proc report_clock_cells {levels} {
+  set counts {}
+  foreach inst [concat {*}$levels] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "clock: [join [lmap cell [lsort [dict keys $counts]] {format "%s %d" $cell [dict get $counts $cell]}] {, }]"
+}

@@ -49,6 +49,12 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_leaf_fanout 8
 set cts_buffer_distance 200
+set cts_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_sink_slew 0.120
+set cts_inner_slew 0.130
+set cts_trunk_slew 0.100
+set cts_pad_buffer sg13g2_buf_1
+set cts_pad_delay 0.11
 
 # Routing
 set min_route_layer Metal2
