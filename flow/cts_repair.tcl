@@ -11,6 +11,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin_ns
 
 set_placement_padding -global -left 1 -right 1

@@ -130,6 +130,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # the gap between the placement estimate of a changed net and its routed extraction.
 if {$setup_short} {
   repair_timing -setup -setup_margin [expr {$closure_setup_ns + 0.15}] -repair_tns 100
+  remove_rebuffer_chains
 }
 if {$hold_short} {
   repair_timing -hold -hold_margin [expr {$closure_hold_ns + 0.03}]

@@ -300,6 +300,50 @@ proc join_regions {{by connection}} {
   pull_into_regions
 }
 
+# Setup repair can string a chain of rebuffer cells, each driving only the next, within a
+# few microns: after the clock tree of the gated RTL, 35 sg13g2_buf_1 in a row put 4 ns on
+# the tracking unit's match path (-0.65 ns). Chains of four or more are removed after each
+# setup repair.
+proc remove_rebuffer_chains {{shortest 4}} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      set load [[[lindex $loads 0] getInst] getName]
+      dict set next $name $load
+      dict set previous $load $name
+    }
+  }
+  set removed {}
+  foreach head [dict keys $next] {
+    if {[dict exists $previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $shortest} {
+      lappend removed {*}$chain
+    }
+  }
+  # remove_buffers without names strips every buffer, so it runs only with some.
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "repair: [llength $removed] rebuffer cells removed from chains of $shortest or more"
+}
+
 # A cell that repair left straddling its region's edge stopped the legalizer with DPL-0017
 # on another cell nearby (two rebuffer cells at the east column's west edge in the run of
 # the register clock gates), so each such cell first moves into the nearest box of its region.

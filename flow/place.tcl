@@ -18,6 +18,7 @@ estimate_parasitics -placement
 
 # Setup repair comes after the wirelength passes, which would otherwise undo some of it.
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+remove_rebuffer_chains
 join_regions location
 detailed_placement
 check_placement -verbose

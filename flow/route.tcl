@@ -28,6 +28,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose

@@ -202,6 +202,7 @@ foreach corner {slow fast} {
 }
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin_ns
 # Hold buffers are weak and some drive long table nets: the first repair run left capacitance
 # over the limit on two of them and slew over it on SRAM data pins, so the nets are mended again.
