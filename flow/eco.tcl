@@ -129,7 +129,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Timing, only where a mode's extracted slack is under its margin. The setup margin covers
 # the gap between the placement estimate of a changed net and its routed extraction.
 if {$setup_short} {
-  repair_timing -setup -setup_margin [expr {$closure_setup_ns + 0.15}] -repair_tns 100
+  repair_timing -setup -setup_margin [expr {$closure_setup_ns + 0.15}] -repair_tns 100 -skip_pin_swap
   remove_rebuffer_chains
 }
 if {$hold_short} {

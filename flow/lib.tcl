@@ -47,8 +47,35 @@ proc read_constraints {mode} {
   global platform
   read_mode_sdc $mode
   source $platform/setRC.tcl
+  scale_wire_rc
   if {$mode eq "func"} {
     free_scan_enable
+  }
+}
+
+# The estimates take sign-off's capacitance factors, 1.12 at the slow corner and 0.88 at
+# the fast one, as the extracted parasitics do. Without them a repair round of the gated
+# RTL's run ended at +0.300 ns on the estimates of the nets it had changed and its
+# extraction read -0.633 ns; with them the same round from the same database read -0.415.
+proc scale_wire_rc {} {
+  global platform
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        incr scaled
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        incr scaled
+      }
+    }
+  }
+  if {$scaled != 14} {
+    error "wire RC: $scaled values scaled from $platform/setRC.tcl, not 14"
   }
 }
 

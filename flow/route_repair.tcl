@@ -201,7 +201,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/${stage_in}_$corner.spef
 }
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# No pin swaps on routed wires: a swap makes the net new, so the round times it on the
+# placement estimate, while its route keeps its detour. In the run of the gated RTL the
+# rounds swapped the inputs of one register-file read gate back and forth, each round
+# read +0.3 ns on the estimate of a 193 um net that routes at 104 fF, and each extraction
+# read -0.9 and -0.6 ns again.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
 remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin_ns
 # Hold buffers are weak and some drive long table nets: the first repair run left capacitance
