@@ -340,3 +340,22 @@ estimate_parasitics -placement
 set resized [size_clock_buffers [clock_buffers $clock_roots] $cts_sizes $cts_sink_slew $cts_inner_slew 1]
 puts "clock: $resized buffers enlarged"
 report_clock_cells [clock_buffers $clock_roots]
+
+# Every clock pin on a clock
+# The tree builder can leave a sink unconnected without a message, as it did with the reset
+# synchronizer's first stage, so the stage stops on any register or SRAM clock pin that the
+# clocks reached before and that has no net now.
+set unconnected {}
+foreach key [dict keys $register_pins] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $key]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [file dirname $key]]
+  }
+  if {$inst eq "NULL" || [[$inst findITerm [file tail $key]] getNet] eq "NULL"} {
+    lappend unconnected $key
+  }
+}
+if {[llength $unconnected]} {
+  error "clock: [llength $unconnected] clock pins left unconnected, such as [lrange $unconnected 0 4]"
+}
+puts "clock: [dict size $register_pins] register and SRAM clock pins on their clocks"
