@@ -91,3 +91,39 @@ Rows 13 to 15 come from a second reading of the corrected plan and are settled i
      - short-lines run, with ``camN_last`` held high on one camera while the others send full lines
 
 The plan's review found no fault in these, and they are unchanged: the ranges and rounding of the correction, gradient, fit and calibration, the table layout, the throughput of 6 pixels per cycle, the SRAM read and the gain multiply in their stages at the slow corner, the Horner step split over two stages, the port budgets, the SRAM input hold at the fast corner, the pin counts per edge, the fit of the macro rows and east column beside the keep-out, the clock fanout limit, the scan chain count and the IR drop with TopMetal1 straps as supply pins.
+
+Release 1.1 plan
+----------------
+
+The plan of release 1.1 (a designed reset tree, clock trees sized for power, register clock gating and closure that survives extraction) was read against the requirements, the interface specification, the design plan and the RTL in the same way, hunting faults in operation, at mode changes and against the budgets.
+Rows 16 to 19 are its findings, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A registered reset-release stage in each band after the synchronizer: ``rst_n`` rises just after a ``clk`` edge and ``camN_ready`` rises at the fourth edge, outside the interface's two to three cycles. In ``test_mode`` it rises at the second edge, not the first, and in ``shift`` the band flops are in the chains and drive chain data onto about 2,500 reset pins each.
+     - serious
+     - No band stage. The release is a buffered tree from the one synchronizer's output, with the ``test_mode`` bypass on a cell that drives the tree's root (design plan, section Reset tree).
+     - the testbench's reset runs, the scan shift simulation of the final netlist, and sign-off's recovery and removal slack at every corner
+   * - 17
+     - Clock buffers sized to sign-off's 150 ps slew at the typical corner: an sg13g2_buf_2 into 47 fF gives 104 ps at typical and 161 ps at slow, over the plan's own limit at the slow corner.
+     - serious
+     - Each stage is sized for 120 ps at the slow corner at every clock pin of a register, gate or SRAM, and for 130 ps at the inner pins, and the tree's power is derived on that basis (design plan, section Clock tree and gating).
+     - the clock figures at the slow and fast corners in ``make signoff``
+   * - 18
+     - Gating the register file's settings "only when they load": the active banks are behind clock gates already, and an enable that includes ``line_start`` crosses the block from the camera interfaces and loses the gate's clock lead.
+     - moderate
+     - Gates go where the workload's activity shows clocks that still toggle on registers that hold, with enables from registers near the gate. ``LINE_NUMBER`` and the event counters take their events through a local register first.
+     - the power record by unit before and after, and setup at the gates' enables in sign-off's slack check
+   * - 19
+     - The final stage stopping ``make`` on a negative extracted slack: sign-off, DRC, LVS and the views would then never run on that layout.
+     - moderate
+     - The final stage prints the miss, and ``make signoff`` runs every check and fails at its end.
+     - the final stage run on a routed layout that misses by 1.741 ns, which printed the miss and ended normally (release 1.1 work record); a whole ``make signoff`` on a missing layout has not been run

@@ -186,6 +186,7 @@ Clocks, resets and modes
 The two clocks are asynchronous.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Each is asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain, and a third ``reset_sync`` lets the APB side see the core's reset.
+The core's release reaches its registers through a buffered tree that the flow builds (section Reset tree).
 Every register has an asynchronous reset, except the held bundles of the crossing described below.
 The effect of each reset and its minimum length are given in the interface specification (section Clocks and resets).
 
@@ -421,31 +422,41 @@ The sections below keep the estimate's figures, and the bands and columns scale 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a13120c, the last commit that changed ``rtl/``.
-From here on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
-The frozen RTL's figures, from the full sign-off run recorded in the runs:
+The RTL was frozen at commit a13120c.
+From there on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
+Release 1.1 changed it once, at commit 1ccc9d7, for the register clock gates that sign-off's power report asked for (section Clock tree and gating), which is the last commit that changed ``rtl/``.
+The figures of the RTL of release 1.0, from the full sign-off run recorded in the runs, and of release 1.1's RTL, from its synthesis and floorplan stages:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0 (a13120c)
+     - Release 1.1 (1ccc9d7)
    * - synthesized cells, without the buffers that ABC adds
      - 46,856 cells, 830,227 um^2, and six SRAMs
+     - 46,958 cells, 831,905 um^2, and six SRAMs
    * - synthesized cells with ABC's buffers, which placement removes
      - 97,032 cells, 1,252,451 um^2
+     - 97,117 cells, 1,250,316 um^2
    * - cell area that the floorplan script sizes the die for, each register at its scan flop's area
      - 976,633 um^2, with 900,614 um^2 of SRAMs
+     - 978,615 um^2, with 900,614 um^2 of SRAMs
    * - cell area of the floorplan stage, as the floorplan check counts it
      - 986,351 um^2, as at commit 8f01e5c
+     - 988,333 um^2
    * - die at 1.6:1
      - 2,461.44 x 1,538.46 um (1.5999:1)
+     - the same
    * - core
      - 2,438.40 x 1,515.78 um, from (11.52, 11.34) to (2,449.92, 1,527.12) um
+     - the same
    * - keep-out at the north-east corner
      - 308.16 x 309.96 um, a fifth of the height (307.69 um) grown to the site and row grid
+     - the same
    * - starting utilization, as the floorplan check prints it
      - 52.30% over the core less the keep-out, 51.05% over the whole core
+     - 52.35% over the core less the keep-out, 51.11% over the whole core
 
 The floorplan script sizes the die on its own count of the cells and prints 52.0% (50.8% over the whole core); the floorplan check counts the cells that the floorplan stage has placed in the design, and its figure is the one that the check binds.
 
@@ -752,14 +763,14 @@ The drop of the top-level grid down to the TopMetal1 straps adds to the block's 
 Clock tree and gating
 ---------------------
 
-``clk`` enters at the south edge at the foot of the spine, and a trunk of sg13g2_buf_16 climbs the spine to a hub at the mean height of the four taps.
+``clk`` enters at the south edge at the foot of the spine, and a trunk of buffers climbs the spine to a hub at the mean height of the four taps.
 From the hub one arm runs to each tap.
 A lane's tap stands in the spine at the height of the lane's registers, and the east column's tap at the centre of its registers.
 Every arm has the same number of buffers, spread evenly over its length, so the arms differ only in their wire.
 No buffer is placed inside an SRAM row, since the spine channel takes no cells, so a trunk buffer that would fall in a row moves to the strip edge beside it.
 
-On the placed database of the floorplan with placement regions the trunk and the arms are as follows.
-A step is at most 450 um, and a buf_16 driving that much clock wire (about 65 fF) and the next buffer takes 0.12 to 0.18 ns at the slow corner, so the taps see the clock about 1 ns after the pin.
+On the placed database of release 1.1 the trunk and the arms are as follows.
+A step is at most 350 um, and each trunk and arm buffer is sized to keep 100 ps of slew at the next one at the slow corner (section Buffer sizes below), so a step takes 0.15 to 0.24 ns and the taps see the clock about 1.3 ns after the pin.
 
 .. list-table::
    :header-rows: 1
@@ -769,36 +780,37 @@ A step is at most 450 um, and a buf_16 driving that much clock wire (about 65 fF
      - Length
      - Buffers
    * - trunk
-     - ``clk`` pin to the hub at 672 um
-     - 672 um
+     - ``clk`` pin to the hub at 674 um
+     - 674 um
      - 3
    * - arm to lane 0
-     - hub to (816, 1191) um
-     - 518 um
-     - 3
+     - hub to (816, 1190) um
+     - 515 um
+     - 4
    * - arm to lane 1
      - hub to (816, 688) um
-     - 15 um
-     - 3
+     - 14 um
+     - 4
    * - arm to lane 2
-     - hub to (816, 180) um
-     - 492 um
-     - 3
+     - hub to (816, 181) um
+     - 494 um
+     - 4
    * - arm to the east column
-     - hub to (2021, 631) um
-     - 1,247 um
-     - 3
+     - hub to (2019, 639) um
+     - 1,238 um
+     - 4
    * - camera port branch, each lane
      - ahead of the lane's tap to the port registers at the west edge
      - about 760 um
-     - 2
+     - 3
    * - record-stream port branch
      - ahead of the east tap to the port registers at the east edge
      - 400 um
-     - 1
+     - 2
 
 Below the taps the tree builder builds the trees, with a buffer every 200 um and leaves of at most eight sinks within 60 um, since the kit's fanout limit of eight binds clock nets too.
 It is given the tap nets and every net behind a clock gate, so it leaves the trunk as it is and builds a tree under each gate.
+It adds no dummy loads, since the padding below balances its nets anyway.
 A clock gate that the placer left more than 150 um from the centre of its registers moves there, and the first buffer below each gate stands next to it, so that the weak gate cell drives no long wire.
 The tree builder still leaves a few of its upper buffers driving 16 buffers below them: in the first routed run of this structure, the ``pclk`` root, the two record-stream branch buffers and the two upper buffers of the tracking unit's record clock failed sign-off's fanout limit.
 After the tree, every clock net with more than eight loads therefore has its loads split by position behind new buffers, before the branches are balanced.
@@ -813,22 +825,24 @@ The scan ports' registers are the ends of the chains, spread over the block, and
 The tree builder balances each net on its own, so a branch behind a clock gate arrives later than the free registers beside the gate.
 For example, a lane's datapath registers sit behind the datapath gate and a deeper tree, and in a trial without padding they arrived about 1 ns after the camera interface on the same tap, while the east column's shallower tree arrived 0.8 ns before the lanes.
 After the trees are built we therefore pad the early branches.
-From the leaves up, at every net that drives more than registers, each branch whose registers arrive on average more than 0.1 ns before the latest branch of eight registers or more gets a chain of sg13g2_buf_8 in front of it, one buffer for each 0.1 ns, the delay of one such buffer at the slow corner.
+From the leaves up, at every net that drives more than registers, each branch whose registers arrive on average more than 0.1 ns before the latest branch of eight registers or more gets a chain of sg13g2_buf_1 in front of it, one buffer for each 0.11 ns, the delay of one such buffer driving the next at the slow corner.
 The arrivals are those of the slow corner with placement parasitics.
 Two walks close 60% and 90% of each gap, and a third one closes the rest after legalization, because legalizing spreads a stacked chain and makes it slower.
-A sink that still lies more than 300 um from its driver gets a buffer beside it before the balance.
-On the placed database 17 buffers serve 30 such sinks, mostly queue clock gates and the few free registers of a lane that sit at the strip's east end.
+A sink that still lies more than 300 um from its driver gets a buffer on the way to it before the balance, halfway along the wire, with more cuts beyond 600 um.
+The group of such sinks hangs from the highest buffer above its leaf that lies no farther from it than the leaf's own driver, so that it arrives early and the padding brings it to time.
+Hung from the leaf itself, the registers at the east end of lanes 0 and 1 came 0.9 ns late on the sized tree, and the balance then padded their neighbours after them, which took the skew to 1.18 ns.
+On the placed database of release 1.1, 32 buffers serve 46 such sinks, mostly queue clock gates and the few free registers of a lane that sit at the strip's east end.
 
 The SRAM clock pins are taken off before the tree is built.
-Afterwards each one joins the nearest net of its own gate's tree that lies two buffer levels above the registers, so the SRAM sees the clock about 0.3 ns before the registers' mean at the slow corner.
+Afterwards each one joins the nearest net of its own gate's tree that lies one buffer level above the registers, so the SRAM sees the clock about 0.2 ns before the registers' mean at the slow corner.
 An early SRAM clock gives ``A_DOUT`` more time to reach the word register and also eases the hold of the address and data pins, while the registers that drive those pins sit close enough to keep their setup.
-With the SRAMs one level up, the word registers still missed setup by 0.044 ns after repair.
+With the buf_16 tree of release 1.0 the SRAMs joined two levels up for the same lead, and one level gave the word registers 0.044 ns too little after repair.
 
-The expected insertion delay at the slow corner is about 1 ns to the taps, 0.3 ns down to a lane's datapath gate, 0.25 ns through the gate and about nine levels of 0.13 ns below it, 2.7 ns in all.
-A register sits 14 to 24 buffers below the pin, padding included.
+The expected insertion delay at the slow corner is about 1.3 ns to the taps, 0.4 ns down to a lane's datapath gate, 0.2 ns through the gate and about seven levels of 0.2 ns below it, 3.3 ns in all.
+A register sits 14 to 36 buffers below the pin, padding included.
 The skew is set by the balance step of 0.1 ns and by the spread within the leaves, about 0.3 ns, and each interface's port registers lie within about 0.1 ns of the clock's mean, against 0.5 ns allowed.
 
-We ran the clock stage and its timing repair on the same placed database, once with the stock tree (the tree builder on the whole of each clock, with local buffers at 200 um) and once with this structure, and measured with placement parasitics after the tree:
+For release 1.0 we ran the clock stage and its timing repair on one placed database, once with the stock tree (the tree builder on the whole of each clock, with local buffers at 200 um) and once with this structure, and measured with placement parasitics after the tree:
 
 .. list-table::
    :header-rows: 1
@@ -870,16 +884,248 @@ We ran the clock stage and its timing repair on the same placed database, once w
 We aimed at about 3 ns of insertion delay and 0.5 ns of skew at the slow corner, and the structure reaches both.
 The port registers are well inside the 0.5 ns that sign-off allows at every corner, by construction rather than by repair.
 These are placement figures.
+The structure is unchanged in release 1.1, where the buffers are sized as described below.
 On the routed layout of release 1.0 (commit c3b79de), with sign-off's parasitics, ``clk`` reaches its registers in 2.374 to 2.907 ns at the slow corner (skew 0.533 ns, 0.03 ns over the aim) and in 1.051 to 1.252 ns at the fast corner, the SRAMs 0.22 ns before the registers' mean, and the worst port register lies 0.254 ns from its clock's mean (the record stream), where sign-off allows 0.5 ns.
 Timed on placement estimates, the same database has 0.333 ns of skew at the slow corner.
 The extra spread is in the arm to the east column: the extracted wires bring the east column's registers 0.229 ns earlier on average than the estimate does, and a lane's only 0.007 to 0.037 ns.
 We balanced the structure on the estimates, and that arm is its longest wire, so padding it after routing would remove most of the extra spread (not tried).
 
-Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue.
+Buffer sizes
+~~~~~~~~~~~~
+
+Release 1.0 built every clock buffer from sg13g2_buf_16, with chains of sg13g2_buf_8 as padding.
+A leaf of that tree is a buf_16 driving about 27 fF, which a buf_2 or buf_4 drives within the slew limit.
+A buf_16 burns about 17 uW of internal power at 120 MHz whatever it drives, and its 16 fF input loads the level above, so the clock buffers drew 34.2 mW of the 86.2 mW that sign-off measured on the workload (power record of release 1.1).
+
+In release 1.1 every buffer below ``clk`` and ``pclk`` takes the smallest of sg13g2_buf_1, buf_2, buf_4, buf_8 and buf_16 under which the slew at each of its loads stays within a bound at the slow corner.
+The deepest level is sized first, so that a buffer sees the inputs of the cells that it drives at their final size, and the parasitics are estimated again before each level, because swapping a cell drops the estimate of its input net.
+The padding uses sg13g2_buf_1, and a last pass enlarges any buffer that the padding or an SRAM clock pin pushed over its bound (60 on the placed database of release 1.1).
+Inverters are not used, since a buffer of the same drive costs about the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit
+     - Sized to
+   * - register, SRAM and clock gate clock pins
+     - 150 ps at the slow corner
+     - 120 ps
+   * - inputs of the buffers in the trees, clock gate outputs
+     - 200 ps
+     - 130 ps
+   * - inputs of the trunk, arm and port branch buffers
+     - none of its own
+     - 100 ps
+
+The 150 ps at the clock pins is the specification's limit, which sign-off checks at the typical corner, and we hold it at the slow corner, where a cell is about 1.5 times slower (an sg13g2_buf_2 into 47 fF gives 104 ps at typical and 161 ps at slow).
+We size to 120 ps to leave room for routed wire, which carries more capacitance per micron than the placement estimate.
+The inner limit comes from the Liberty tables.
+At the slow corner a buffer's delay grows by about 0.45 ps for each picosecond of input slew (a buf_4 into 25 fF takes 187 ps with a 100 ps input edge and 234 ps with 200 ps), while its output slew hardly changes.
+At 200 ps an inner pin adds about 45 ps to its stage, under half the 0.1 ns balance step, so that is the limit, and sizing to 130 ps costs about 15 ps a stage.
+Sizing to 170 ps gave a tree of 3.94 to 4.32 ns at the slow corner on a trial placed database, and 130 ps took 0.35 ns off it for 0.4 mW more.
+The trunk, the arms and the port branches are shared by many registers, so speed there shortens the whole tree.
+
+The largest load that each cell drives within a bound at the slow corner, with a 120 ps input edge and no wire resistance, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input
+     - Load at 100 ps
+     - Load at 120 ps
+     - Load at 130 ps
+     - Internal power at 120 MHz, typical, 20 fF
+   * - sg13g2_buf_1
+     - 2.1 fF
+     - 13 fF
+     - 16 fF
+     - 18 fF
+     - 1.4 uW
+   * - sg13g2_buf_2
+     - 2.5 fF
+     - 25 fF
+     - 32 fF
+     - 36 fF
+     - 2.4 uW
+   * - sg13g2_buf_4
+     - 3.5 fF
+     - 47 fF
+     - 61 fF
+     - 68 fF
+     - 4.4 uW
+   * - sg13g2_buf_8
+     - 8.0 fF
+     - 102 fF
+     - 129 fF
+     - 143 fF
+     - 8.7 uW
+   * - sg13g2_buf_16
+     - 15.9 fF
+     - 202 fF
+     - 257 fF
+     - 284 fF
+     - 17.2 uW
+
+A leaf with eight flip-flops (eight clock pins of 2.7 fF and 10 to 20 fF of wire) therefore takes a buf_4, and an upper buffer driving two small buffers 200 um away a buf_2.
+
+The tree's power follows from the same tables.
+Release 1.0's clock buffers switched about 95 pF at full activity: 29 pF of sink pins, about 19 pF of wire, and the rest the inputs of the buf_16 and buf_8 cells and the tree builder's dummy loads.
+Sized cells have inputs of 2 to 4 fF, so with about 2,600 buffers and 400 padding cells the switched capacitance falls to about 57 pF, or 9.9 mW at 1.2 V and 120 MHz, and the internal power of 1,250 leaves and 1,000 upper buffers of buf_2 to buf_4, 100 of buf_8 and 400 of buf_1 is about 9 mW.
+We therefore expected about 19 mW at full activity against 47.6 mW, and, scaled by the share of the tree that the workload keeps running in release 1.0 (34.2 of 47.6 mW), about 14 mW on the workload, 20 mW less.
+
+On the placed databases after the clock stage and its repair (``4_cts``), with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run of commit 676d358)
+     - Release 1.1
+   * - ``clk`` registers, slow corner
+     - 2.620 to 2.953 ns, skew 0.333 ns
+     - 2.963 to 3.373 ns, skew 0.411 ns
+   * - ``clk`` registers, fast corner
+     - 1.231 to 1.599 ns, skew 0.368 ns
+     - 1.304 to 1.537 ns, skew 0.232 ns
+   * - SRAM clock pins, slow corner, mean
+     - 2.437 ns, 0.30 ns ahead of the registers
+     - 2.966 ns, 0.23 ns ahead of the registers
+   * - worst port register off the clock's mean, slow and fast corner
+     - 0.127 ns and 0.116 ns (scan, camera 1)
+     - 0.118 ns and 0.092 ns (scan)
+   * - worst slew at a register, SRAM and gate output, slow corner
+     - 65, 128 and 186 ps
+     - 121, 118 and 128 ps
+   * - worst slew at a buffer input, slow corner
+     - 677 ps (``clkfar_9/A``)
+     - 132 ps
+   * - clock buffers
+     - 3,300 (buf_16 and buf_8, with 514 load inverters)
+     - 2,754 (buf_1 to buf_16)
+   * - clock buffer power, typical corner, every clock at full rate
+     - 47.6 mW
+     - 16.5 mW
+   * - ``pclk`` registers, slow corner
+     - 0.569 to 0.584 ns (routed, release 1.0)
+     - 0.644 to 0.670 ns
+
+The sized tree is about 0.35 ns longer at the slow corner, since its cells are slower, and its skew stays under the 0.5 ns aim on the estimate.
+On the routed layout of the release 1.1 work run, with sign-off's parasitics, ``clk`` reaches its registers in 3.005 to 3.654 ns at the slow corner (skew 0.649 ns, over the aim) and in 1.193 to 1.407 ns at the fast corner, the port registers lie within 0.125 ns of their mean, and five clock pins see 150 to 170 ps of slew at the slow corner, over the bound that we set ourselves there.
+The routed figures of release 1.1 are in the release 1.1 work record.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates (``clock_gate`` on sg13g2_slgcp_1) cover each lane's datapath after the camera interface, the calibration pipeline, each settings bank, each camera's tracking table, the tracking unit's record register and each entry of the record queue, and in release 1.1 the registers that hold through the workload (below).
 A lane's gate is open while its active enable or the enable about to be applied is 1, while it has a line in flight, or during a table access.
 A lane that is switched off therefore drains its last line and token before its clock stops.
-The camera interface stays on the free clock so that a lane that is off still sees line boundaries.
+The camera interface stays on the free clock, apart from its line numbers (below), so that a lane that is off still sees line boundaries.
 The test enable of every gate is ``scan_en``.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report of a release 1.0 layout shows about 2,100 flip-flops that hold their value through almost the whole workload while their clock runs in every cycle.
+Release 1.1 puts each such group behind a clock gate of its own, with an enable formed from registers of the same unit, so that the gate's clock lead over its registers is not spent on a long wire.
+Every gate has ``scan_en`` on its test enable, and no register changes its name or its bit-slice site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Share of workload cycles open
+   * - ``u_fit.u_pipeline_gate``, each lane
+     - the fit pipeline, 298 per lane
+     - an item at the fit's input or in any of its six stages
+     - 1.8%
+   * - ``u_regs.u_transfer_gate``
+     - command, table access and response registers, 160
+     - a synchronized request, or the access sequence out of its idle state
+     - 0.07%
+   * - ``u_camera.u_staged_gate``, each camera
+     - the staged set and staged enable, 106 per camera
+     - an accepted write to a staged register
+     - 0 (no write in the workload)
+   * - ``u_camera.u_number_gate`` and the five counters' ``u_gate``, each camera
+     - ``LINE_NUMBER`` and the event counters, 96 per camera
+     - a local register of the event
+     - 0.05% and under
+   * - ``u_camif.u_number_gate``, each lane
+     - the next line number and the line facts' numbers and drop flags, 50 per lane
+     - ``number_event``, which every processed or dropped line start raises
+     - 0.05%
+   * - ``u_edge_queue.u_head_gate``, each lane
+     - the head item and the ring's pointers and count, 36 per lane
+     - an item arriving or an item in the ring (``item_ready`` from the calibration is left out)
+     - 0.25%
+   * - ``u_track.u_pair_gate``, ``u_track.u_match_gate`` and a position gate per camera
+     - shadow width, centre and distances, and each camera's pending falling edge, 166
+     - a shadow closing, a paired shadow, and a falling edge of that camera
+     - 0.3%
+
+The shares come from an RTL run of the workload.
+The event counters and ``LINE_NUMBER`` count events that come from across the block (the camera interfaces and the record queue), so each takes its event through a register of its own and counts one cycle after it, which the interface specification leaves open.
+The record stream's output buffer is left alone, because its registers are port registers on their own clock branch.
+On the workload activity and per-instance power of a release 1.0 layout these registers drew 16.3 mW, 9.9 mW of their own and 6.4 mW in the clock buffers that drive them directly, and weighting that by the share of cycles in which each gate is open gave an estimate of about 16 mW less.
+The estimate overlaps the clock tree's own saving, since the leaf buffers of these registers are part of both.
+
+Reset tree
+----------
+
+The release of ``rst_n`` reaches the ``clk`` domain through one buffered tree that starts at ``u_core_reset``.
+The synchronizer's second stage drives the ``test_mode`` bypass (an inverter and an o21ai after synthesis), the bypass drives a short chain of delay cells, and the chain drives the root buffer of the tree.
+There is no registered stage after the synchronizer, so every register is released at the same clock edge as in the RTL, and the ports see the release as the interface specification gives it (``camN_ready`` two to three ``clk`` cycles after ``rst_n`` rises, and one edge later in ``test_mode``).
+In ``shift`` the bypass passes ``rst_n``, which the tester holds high, so the tree carries a constant and no scan flop drives a reset pin.
+
+Release 1.0 had no such tree.
+Placement repair buffered the reset net as it found it, and in a clean run of release 1.0's commit on another machine sign-off found 8 sinks short of recovery by up to 0.072 ns at the slow corner, behind an o21ai that drove 96 fF at 1.45 ns of slew into chains of buf_1 and buf_2 cells.
+
+The tree is built by ``flow/kutno_edg/reset_tree.tcl`` after placement and before the clock tree, so the clock tree serves the synchronizer where the reset tree needs it.
+The synchronizer's cells are legalized before the clock tree is built.
+In the release 1.1 work run they were still stacked at the root, and the tree builder left the first stage's clock pin unconnected, so the clock stage now also stops on any clock pin left without a net.
+The script follows the bypass from the second stage, takes every pin behind it through the repair buffers as a sink, removes those buffers and builds the tree.
+It stops if any asynchronous pin of a ``clk`` register is left off the tree, other than the synchronizer's own two stages and the crossing's bundle registers, whose reset is tied off.
+
+Levels and cells
+~~~~~~~~~~~~~~~~
+
+No reset net crosses an SRAM row, so each lane strip and the east column get a tree of their own.
+The kit's Liberty limits every output to a fanout of 8, and each level splits the pins below it into groups of eight or fewer by halving them across their longer side, with a buffer at the centre of each group.
+A band of n sinks therefore needs ceil(log8 n) levels, which is four for every band (2,205 to 3,348 sinks).
+The root stands at the east column's west edge at the sinks' mean height, the point nearest their centre from which every band is reached without crossing an SRAM row.
+The synchronizer's two stages, the bypass gates and the first stage's tie cell move there, and an arm of two buffers runs from the root to each band's head, so the short east arm is as deep as the long ones.
+The second stage also starts a scan segment towards a register far away, so a buffer beside it takes that wire and the stage drives only the bypass.
+
+Each buffer takes the smallest of sg13g2_buf_1 to sg13g2_buf_16 whose drive covers its load.
+In the slow Liberty the output transition of a buffer of drive d is 0.26 ns at a load of d x 39 fF, so a buffer may drive 39 fF per unit of drive.
+The load is the input capacitance of the pins below (the larger of the two corners) plus the star of wire from the buffer to them at the platform's 0.173 fF/um, which is longer than the routed tree.
+A leaf of eight ``RESET_B`` pins (4.8 fF each) and 10 to 20 fF of wire therefore takes a buf_2.
+The script checks that no pin of the tree sees more than 0.4 ns of slew at the slow corner.
+The bound comes from recovery: in the slow Liberty the recovery time of sg13g2_sdfrbpq_1 rises from 0.20 ns for a sharp ``RESET_B`` edge to 0.34 ns at 0.4 ns of slew, far below the Liberty limit of 2.51 ns.
+
+Delay bounds
+~~~~~~~~~~~~
+
+We call A the time from the synchronizer's clock edge to a sink's release, through the second stage, the bypass and the tree, and Lc and Ls the clock latencies of the synchronizer and the sink.
+With 1 ns of slack at every corner, and the 0.05 ns hold uncertainty of the SDC:
+
+* removal, fast corner: A_min + Lc - Ls - t_removal - 0.05 ns >= 1 ns,
+* recovery, slow corner: 8.333 ns - 0.25 ns - t_recovery - (Lc - Ls) - A_max >= 1 ns.
+
+The removal time of sg13g2_sdfrbpq_1 at the fast corner is negative for any clock slew below 1.26 ns, so we take it as zero.
+With the 5% derates, Ls - Lc is at most about 0.5 ns at the fast corner for a clock of 1.3 to 1.6 ns there, so A_min must be at least 1.55 ns, and the script aims at 1.7 ns to leave room for the move from placement estimates to extracted wires.
+At the slow corner, with a clock of 2.4 to 2.9 ns, Lc - Ls is at most 0.8 ns, and with t_recovery of 0.35 ns A_max must stay below 5.93 ns, so the script stops above 5.9 ns.
+
+The buffers alone give about 1 ns at the fast corner.
+The rest comes from sg13g2_dlygate4sd3_1 cells between the bypass and the root buffer, 0.24 ns each at the fast corner and 0.6 to 0.7 ns at the slow one, added one at a time until the earliest sink is late enough.
+They delay every sink alike, so they cost recovery margin at the slow corner and nothing else.
+
+On the routed layout of the release 1.1 work run, with sign-off's parasitics, the worst recovery slack from ``u_core_reset`` is +2.106 ns at the slow corner and +5.659 ns at the fast one, and the worst removal slack +4.110 ns and +1.638 ns, so every path keeps more than 1 ns.
+The tree has 1,447 cells for 9,986 sinks, and its worst slew on the placement estimate is 0.325 ns at the slow corner.
 
 Scan
 ----
@@ -889,3 +1135,76 @@ The chains are stitched after placement, by location, and balanced in length.
 No chain ends on the first stage of a synchronizer, because a chain's last flip-flop drives a ``scan_out`` port and a port must never show a value that can be metastable.
 The SRAMs are not in the chains, and their enables are held off while shifting.
 In the RTL ``scan_out`` is tied low until the chains are inserted.
+
+Timing closure
+--------------
+
+Sign-off times each mode with its own SDC, holding ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``, on parasitics extracted from the final layout with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+The flow's repair stages time ``func`` in the same way, with one exception.
+They leave ``scan_en`` free, so that one session times the scan inputs of the flip-flops (the hold paths of ``shift``) beside their functional inputs, and repair buffers the net for slew, but the paths that start at ``scan_en`` itself are false.
+Sign-off never times that net, since it is constant in both modes.
+
+In release 1.0 the flow timed ``scan_en`` against ``clk`` with the scan ports' budget, and every repair round then read about 0.5 ns worse at the next extraction.
+We traced one round of that flow (commit 810b209, third round to fourth).
+The round ended at +0.301 ns on its own figures, and the next extraction read -0.464 ns, all of it on the path from ``scan_en`` into the test enables of lane 0's edge-queue clock gates.
+With sign-off's SDC the same extraction read +0.063 ns.
+The path ran through two hold delay cells and eight fanout buffers with 0.3 to 1.1 ns per stage, and the delay cells and their nets had been placed by the round itself, so the round knew their wires only from the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage on the path (input wire and cell)
+     - Round's estimate (ns)
+     - Extracted (ns)
+   * - ``hold10621`` (delay cell)
+     - 0.713
+     - 0.790
+   * - ``hold9473`` (delay cell)
+     - 0.833
+     - 1.071
+   * - ``fanout8308``
+     - 0.797
+     - 0.887
+   * - ``fanout8189``
+     - 0.807
+     - 0.913
+   * - ``fanout8188``
+     - 1.013
+     - 1.045
+   * - whole path, slack
+     - +0.052
+     - -0.464
+
+Weak delay cells on long new nets are where the estimate misses most, and hold repair put them on ``scan_en`` only because the flow timed a net that sign-off does not.
+With the port's paths false, no hold cell goes on the net, and the flow's figures mean what sign-off's mean.
+
+The run of release 1.1's RTL showed the same gap without ``scan_en``, and for the same reason: a round times every net that it touches on the placement estimate.
+Its second and third rounds swapped the two inputs of one register-file read gate back and forth.
+The net between that gate and the next one has 193 um between its pins and routes at 104 fF, and a swap makes it a new net, so each round timed it on its estimate and ended at +0.29 and +0.30 ns, while each reroute kept the detour and the extractions read -0.91 and -0.63 ns.
+The estimates also lacked the factor of 1.12 that sign-off gives the capacitance at the slow corner.
+The repair rounds now swap no pins, and the estimates carry sign-off's factors at each corner, as the flow's own SPEF files do.
+The next round of that run then ended at +0.217 ns and its extraction read +0.123 ns, and the same round as before, run again with the scaled estimates alone, read -0.415 ns where it had read -0.633 ns (release 1.1 work record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - End of the round, on its own figures (ns)
+     - Next extraction, ``func`` with sign-off's SDC (ns)
+   * - ``5_route`` (global-route repair)
+     - -0.269
+     - -1.194
+   * - ``5_2_route_repair``
+     - +0.294
+     - -0.910
+   * - ``5_3_eco``
+     - +0.301
+     - -0.633
+   * - ``5_4_eco``, without pin swaps and with scaled estimates
+     - +0.217
+     - +0.123
+
+After each extraction the flow also times both modes with sign-off's SDC in sessions of their own (``flow/check_timing.tcl``), since a second SDC read into one session left the first one's exceptions behind.
+The electrical ECO then repairs timing where any mode's extracted slack is under the closure margins of +0.1 ns for setup and +0.03 ns for hold, and runs up to three rounds.
+A round whose input already meets every margin and every electrical limit passes it on unchanged.
+The final stage times both modes once more and prints ``TIMING MISS`` with the worst figures when a slack is negative, and ``make signoff`` still runs sign-off, the own checks and the views on that layout and fails at its end.

@@ -145,3 +145,21 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas; sign-off DRC passes with the extra rules
      - 1,197,468
+   * - clean run of commit 676d358 (release 1.0's flow) here (repeatable-runs record, release 1.1 work record)
+     - frozen at a13120c
+     - routed, GDS, sign-off's slack and power
+     - +0.133 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; 86.18 mW
+     - 1,197,531
+   * - release 1.1 work run: register clock gates, reset tree, sized clock trees, closure changes (release 1.1 work record)
+     - changed at 1ccc9d7
+     - routed, GDS, sign-off without DRC
+     - +0.125 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antennas; DRC not run; 52.05 mW
+     - 1,116,854

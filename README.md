@@ -14,10 +14,10 @@ Release 1.0's SIGNOFF PASS holds for its recorded layout, the one that the clean
 A clean `make signoff` of commit 676d358, whose flow is that of c3b79de, on another machine failed sign-off's slack check: recovery in `func` at the slow corner missed by 0.072 ns on 8 of 10,010 asynchronous endpoints (0.555 ns in all), on the reset net from `u_core_reset.reset_stage2_reg` to lane 1's peak stage, which repair had buffered with nothing in the plan to shape it.
 A run of the same commit here did not repeat the miss: its final stage read setup +0.133 ns and hold +0.051 ns, sign-off's slack check passed on its layout with the same figures, and the layout has the 61,495 cells and 1,197,531 um2 of the first clean run in the release 1.0 record (power 86.18 mW on the workload).
 The release stays as recorded, and its commit stays buildable.
-Release 1.1, under way, designs the reset's distribution as a tree and recovers power; the power goal of 65 mW that the specification now sets is open until then (`signoff/pending`).
+Release 1.1, under way, designs the reset's distribution as a tree and recovers power (section Release 1.1, work in progress); its work run meets the power goal of 65 mW that the specification now sets, at 52.05 mW, but it is not signed off.
 
 The design is **signed off** at release 1.0, commit c3b79de: `make signoff` from a clean checkout of that commit built the layout, and on it `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not applicable), with nothing pending.
-The RTL is frozen at commit a13120c (see *Kutno-EDG design plan*, section RTL freeze), and the flow of commit c3b79de gives the layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
+Release 1.0's RTL is frozen at commit a13120c, and release 1.1 changes it once, at commit 1ccc9d7, for register clock gates (see *Kutno-EDG design plan*, section RTL freeze); the flow of commit c3b79de gives release 1.0's layout: SRAM halos derived from the kit's well rules, lane placement regions with the tie cells fixed after them, camera interfaces locked by their pins, the designed clock structure, three repair rounds and an electrical ECO on the routed database.
 Every own check passes on that layout (floorplan and scan targets with the lane rule, bit-slice sites and exceptions, scan shift and four-state simulations, clock figures in each mode at the slow and fast corners, the views and their comparison).
 The flow does not repeat exactly from global routing on, so two runs of the same commit give slightly different layouts; the figures below are those of the clean run's layout.
 The full sign-off run of that `make signoff`, which also runs the kit's extra DRC rules that a release of over 10,000 cells leaves out, ends with SIGNOFF PASS as well (29 checks passed, the record written rather than compared); sign-off does not check density.
@@ -54,9 +54,10 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 
 The reference model in `model/` is bit-exact at the record level and has its own tests (`make model`).
 The testbench in `tb/` compares every record with the model's and has eight runs, 8.4 s together on RTL.
-On the default draw of `signoff`, 26 of 30 mutants over all modules and 18 of 20 in control logic are caught, and line and branch coverage are 99.7% and 99.2%.
-On seed 2 the count is 25 of 30 (83%), under sign-off's 85%; sign-off judges the default draw.
-Each survivor was read against the specification, and none changes what a port or a register that the specification names shows:
+On the default draw of `signoff`, 27 of 30 mutants over all modules and 18 of 20 in control logic are caught on the RTL of release 1.1 (26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (sign-off's function run on commit 855387f).
+On seed 2 release 1.0's RTL gave 25 of 30 (83%), under sign-off's 85%; sign-off judges the default draw, and seed 2 has not been run on release 1.1's RTL.
+The testbench and its cases are locked, so a survivor cannot get a new test in this release.
+Each survivor of release 1.0's draws was read against the specification, and none changes what a port or a register that the specification names shows; the one new survivor of release 1.1's draw has not been read yet:
 
 | Survivor | Why no test shows it |
 |---|---|
@@ -66,6 +67,7 @@ Each survivor was read against the specification, and none changes what a port o
 | `entry_number` never reset | a line's entry is written one cycle after its first beat and read only when that line's token builds the record |
 | candidate queue entry 3 shift inverted | shows only with five entries in a bank, or four with a push and a pop in one cycle, which two lines in flight do not reach |
 | candidate queue entry 4 shift stuck at 0 | equivalent: entry 4 is the last of a five-entry bank, so its shift term is always 0 |
+| candidate queue pop, `read_bank == bank` inverted (release 1.1's draw, lane 1, bank 0) | not yet read against the specification; open |
 
 ## Tools and use
 
@@ -98,6 +100,30 @@ Release 1.0 is commit c3b79de, and the release 1.0 record in `runs/` gives its r
 
 To build them, check out the commit and run `make signoff THREADS=8` (4 hours 17 minutes at 8 threads for release 1.0, most of it in routing and in sign-off's DRC), or `make views` on an existing final database.
 *Kutno-EDG integration notes* describe the views, the pins and what the top level provides.
+
+## Release 1.1, work in progress
+
+Release 1.1 is not released and not signed off.
+The design at the head of `main` differs from release 1.0 in five ways, each with its reason in *Kutno-EDG design plan*:
+
+- register clock gates on about 2,100 flip-flops that hold through the workload, the one RTL change since the freeze (commit 1ccc9d7, sections RTL freeze and Clock tree and gating)
+- a designed reset tree from `u_core_reset` to the 9,986 reset pins of the `clk` domain, in place of the repair buffers that missed recovery on another machine (section Reset tree)
+- clock trees whose every buffer is the smallest that holds the slew at the slow corner, in place of sg13g2_buf_16 throughout (section Clock tree and gating)
+- closure that survives extraction: each mode timed with sign-off's SDC after each extraction, `scan_en`'s own paths untimed, no pin swaps on routed wires, estimates with sign-off's capacitance factors, and ECO rounds until +0.1 ns setup and +0.03 ns hold (section Timing closure)
+- OpenROAD with address-space randomization off, since the clock tree builder did not repeat with it on (repeatable-runs record)
+
+The release 1.1 work record in `runs/` gives the first layout of this design, built in the main checkout while the flow changed under it, so no single commit's flow made it.
+On that layout sign-off, without DRC, passed 27 checks and failed only `goals`, for a pending row that the met power goal had made stale and that is now removed, and `record`, which still holds release 1.0's figures; every own check passed.
+
+| Figure | Release 1.0 | Release 1.1 work run |
+|---|---|---|
+| Power on the workload (goal at most 65 mW) | 86.2 mW (86.18 on a run of its commit here) | 52.05 mW: clock cells 10.05, flip-flops 22.10, SRAMs 12.65, logic and buffers 7.24 |
+| Setup, hold (sign-off) | +0.275 ns, +0.041 ns | +0.125 ns, +0.051 ns |
+| Recovery and removal from `u_core_reset` | -0.072 ns recovery on another machine's layout | at least +2.106 ns and +1.638 ns over both corners |
+| `clk` insertion at the slow corner, skew | 2.374 to 2.907 ns, 0.533 ns | 3.005 to 3.654 ns, 0.649 ns |
+| Cells, cell area | 61,479, 1,197,468 um2 | 60,882, 1,116,854 um2 |
+
+Open before release 1.1: a clean `make signoff` of one commit with the record renewed by `--record`, then `signoff run --release` on its layout, and a second clean run of the same commit compared with the first; DRC on the new layout; the clock's skew (0.649 ns against the aim of 0.5 ns) and five clock pins at 150 to 170 ps at the slow corner, over the plan's own bound; the ECO rounds counting antenna diodes as fanout where sign-off does not; the new mutant survivor above; and the integration notes, which still describe release 1.0.
 
 ## Documents
 
