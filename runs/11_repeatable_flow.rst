@@ -69,4 +69,4 @@ With address-space randomization off, all eight runs gave the same tree, so we t
 The flow therefore runs every OpenROAD stage with address-space randomization off (``setarch -R`` in the Makefile), at a fixed thread count.
 Eight runs are evidence, not proof, and a run at another thread count or on another build of OpenROAD can still give another tree.
 
-The same test on the route stage of release 1.1's flow, from one ``4_cts`` database, is in the release 1.1 record.
+The same test on the route stage of release 1.1's flow, from one ``4_cts`` database, is in the release 1.1 work record: the two runs wrote the same ``5_route`` database.
