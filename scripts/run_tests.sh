@@ -91,6 +91,19 @@ step slice_paths slice_paths
 step slice_paths_bad must_fail "set_multicycle_path at .* names the slice register" bad slice_paths \
   EXTRA_SDC=tests/cases/slice_paths_bad/multicycle.sdc
 
+# The candidate queue's unit test, and the same test with bank 0 freeing its head one read late
+step cand_queue tests/cand_queue/run.sh build/tests/cand_queue rtl
+cand_queue_bad() {
+  local copy=build/tests/cand_queue_bad
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  sed -i "s/(read_bank == 1'(bank))/((bank == 0) ? (read_bank != 1'(bank)) : (read_bank == 1'(bank)))/" "$copy/rtl/edg_cand_queue.sv"
+  grep -q "read_bank != 1'(bank)" "$copy/rtl/edg_cand_queue.sv" || { echo "the fault was not applied"; return 1; }
+  tests/cand_queue/run.sh "$copy/work" "$copy/rtl"
+}
+step cand_queue_bad must_fail "CAND QUEUE FAIL: .*Assertion failed" bad cand_queue_bad
+
 # Power by group and unit on eleven rows taken from sign-off's power table of a release 1.0
 # layout, and the same rows cut short
 step power_report python3 scripts/power_report.py tests/power/instances.tsv

@@ -56,8 +56,9 @@ The reference model in `model/` is bit-exact at the record level and has its own
 The testbench in `tb/` compares every record with the model's and has eight runs, 8.4 s together on RTL.
 On the default draw of `signoff`, 27 of 30 mutants over all modules and 18 of 20 in control logic are caught on the RTL of release 1.1 (26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (sign-off's function run on commit 855387f).
 On seed 2 release 1.0's RTL gave 25 of 30 (83%), under sign-off's 85%; sign-off judges the default draw, and seed 2 has not been run on release 1.1's RTL.
-The testbench and its cases are locked, so a survivor cannot get a new test in this release.
-Each survivor of release 1.0's draws was read against the specification, and none changes what a port or a register that the specification names shows; the one new survivor of release 1.1's draw has not been read yet:
+The testbench and its cases are locked, so a survivor cannot get a new test there, and sign-off's mutation score comes from that testbench alone.
+Each survivor was read against the specification, and none changes what a port or a register that the specification names shows.
+The candidate queue's survivors get a unit test of their own (`tests/cand_queue/`, Verilator), which keeps a scoreboard of every entry and fills the queue to its depth of 10 and holds it there; it fails on copies of the RTL with survivor 32's fault (bank 0 only) and with survivor 95's, made by `sed`, and the test suite runs it on the first as its bad input:
 
 | Survivor | Why no test shows it |
 |---|---|
@@ -65,9 +66,9 @@ Each survivor of release 1.0's draws was read against the specification, and non
 | SRAM read enable stuck high during a table write | the written word appears on the macro's output, but every use of the word register issues its own read first |
 | pipeline data registers never reset (`pipe_s4_rising`, `pipe_s4_difference`, `second_denominator`, `push_bank`) | each is loaded at every datapath clock and used only with a valid flag or push that is reset |
 | `entry_number` never reset | a line's entry is written one cycle after its first beat and read only when that line's token builds the record |
-| candidate queue entry 3 shift inverted | shows only with five entries in a bank, or four with a push and a pop in one cycle, which two lines in flight do not reach |
+| candidate queue entry 3 shift inverted | shows only with five entries in a bank, or four with a push and a pop in one cycle, which two lines in flight do not reach; the unit test catches it |
 | candidate queue entry 4 shift stuck at 0 | equivalent: entry 4 is the last of a five-entry bank, so its shift term is always 0 |
-| candidate queue pop, `read_bank == bank` inverted (release 1.1's draw, lane 1, bank 0) | not yet read against the specification; open |
+| candidate queue pop, `read_bank == bank` inverted (release 1.1's draw, lane 1, bank 0) | bank 0 frees the head that the fit took only when bank 1's head is taken, so order is kept and bank 0 loses one entry of its five; a line gives at most nine entries at two a cycle while the fit takes one, which fills no bank, so only the capacity is lost; the unit test catches it |
 
 ## Tools and use
 
@@ -75,7 +76,7 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; each project check on its bad input |
+| `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; the candidate queue's unit test; each project check on its bad input |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow to each stage, in `build/kutno_edg/` |
 | `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, timing exceptions on the bit-slice registers, clock figures in each mode at the slow and fast corners), then the hand-off views and their comparison with the block; every step runs, and the target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, stand-alone SDC of each mode), then the pin table checked against the team's pin order |
