@@ -17,7 +17,12 @@ export TMPDIR := /tmp
 # OpenROAD runs with address-space randomization off: with it on, the clock tree builder
 # gave three different trees in seven runs of one placed database at 8 threads, and every
 # later stage then differed, while with it off eight runs gave the same tree.
-OPENROAD := setarch $(shell uname -m) -R openroad
+# The tree also follows the size of the environment, which moves the heap: a stage under
+# `make signoff` and one under `make final` built different trees, so OpenROAD gets only
+# the variables below. The checkout's path moves it too, which nothing here can fix.
+OPENROAD_ENV := PATH FLOW_HOME PDK_ROOT PYTHON_EXE BUILD_DIR FLOW_THREADS TMPDIR CORNER MODE EXTRA_SDC
+OPENROAD := setarch $(shell uname -m) -R env -i \
+  $$(for name in $(OPENROAD_ENV); do [ -z "$${!name+x}" ] || echo "$$name=$${!name}"; done) openroad
 openroad_only = start=$$(date +%s); \
   $(OPENROAD) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }; \
   echo "$(1): $$(( $$(date +%s) - start )) s"

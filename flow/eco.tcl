@@ -25,9 +25,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 report_stage ${eco_out}_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                      + [sta::max_fanout_violation_count]}]
+set electrical [electrical_violations]
 set setup_short [expr {[dict get $worst setup] < $closure_setup_ns}]
 set hold_short [expr {[dict get $worst hold] < $closure_hold_ns}]
 puts [format "eco: %s extracted, worst setup %.3f ns, hold %.3f ns, %d electrical violations" \
@@ -111,6 +109,8 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
   }
 }
 puts "eco: $swapped buffers swapped for the next size"
+
+remove_diodes_over_fanout eco
 
 # The resizer stops (EST-0104) on cells swapped after the parasitics were loaded, so they
 # are loaded again.

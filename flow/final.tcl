@@ -42,3 +42,11 @@ if {$setup_ns < 0 || $hold_ns < 0} {
 } else {
   puts [format "final: timing met in both modes, worst setup %.3f ns and hold %.3f ns" $setup_ns $hold_ns]
 }
+
+# Slew, capacitance and fanout on the same parasitics, as sign-off counts them
+set electrical [electrical_violations]
+if {$electrical} {
+  puts "final: ELECTRICAL MISS, $electrical slew, capacitance or fanout violations"
+} else {
+  puts "final: slew, capacitance and fanout within their limits"
+}

@@ -408,6 +408,59 @@ proc pull_into_regions {} {
 # Each mode's slack on a routed database, timed with sign-off's SDC in a session of its own
 # (a second SDC read into one session left the first one's exceptions behind). Returns the
 # worst setup and hold slack over the modes and corners.
+# Loads of each net over the fanout limit, antenna diodes left out
+# The timer counts a diode into its net's fanout, and sign-off does not.
+proc nets_over_fanout {{with_diodes 0}} {
+  global antenna_cell fanout_limit
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]
+          && ($with_diodes || [[[$iterm getInst] getMaster] getName] ne $antenna_cell)} {
+        incr loads
+      }
+    }
+    if {$loads > $fanout_limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Antenna diodes on nets over the fanout limit
+# The resizer counts a diode as a load. On a net of eight gates and two diodes it moved the
+# gates behind a new buffer and left a diode, 600 um away, on the driver's side, so each
+# round added one more buffer to that net: in the clean run of commit 26d4977 the third one
+# drove 702 fF against 600 and sign-off failed it. These diodes are removed ahead of a
+# repair, and the antenna repair after the reroute puts back what the new wires need.
+proc remove_diodes_over_fanout {stage} {
+  global antenna_cell
+  set diodes 0
+  foreach net [nets_over_fanout 1] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr diodes
+      }
+    }
+  }
+  puts "$stage: $diodes antenna diodes removed from nets over the fanout limit"
+}
+
+proc electrical_violations {} {
+  report_check_types -max_slew -max_capacitance -violators
+  set over [nets_over_fanout]
+  foreach net $over {
+    puts "fanout over the limit on [$net getName]"
+  }
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                + [llength $over]}]
+}
+
 proc check_extracted_timing {stage database spef_prefix} {
   global build
   set threads [expr {max(1, $::env(FLOW_THREADS) / 2)}]

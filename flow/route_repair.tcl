@@ -190,6 +190,7 @@ global_route -start_incremental
 buffer_scan_ports sg13g2_buf_2 $stage_out
 # The SRAM's Liberty at the slow corner: 0.5952 ns on its inputs, 64 fF on its outputs.
 buffer_sram_pins $sram 0.5952 64 sg13g2_buf_4 $stage_out
+remove_diodes_over_fanout "route repair"
 
 # Nets that a repair adds or changes have no extracted parasitics, and with nothing else
 # loaded the resizer timed them as bare pins (EST-0027), which left a weak buffer on a

@@ -145,8 +145,11 @@ puts [format "clock: trunk of %d buffers to the hub at %.0f um, arms of %d buffe
 # leave the tap's tree for a branch of their own. It forks ahead of the tap buffer, runs to
 # the centre of the port registers and ends in a small tree of equal-depth leaves there, so
 # they arrive together and the branch as a whole is balanced against the rest below.
+# The scan ports have budgets in operation too, and sign-off holds their registers to the
+# same skew: in the clean run of commit 26d4977 a chain's first flip-flop, left on lane 1's
+# tap tree, arrived 0.576 ns after the mean.
 set port_pins {}
-foreach pattern {cam0_* cam1_* cam2_* rec_*} {
+foreach pattern {cam0_* cam1_* cam2_* rec_* scan_in* scan_out*} {
   foreach iterm [port_registers $pattern] {
     dict set port_pins [pin_key $iterm] $iterm
   }

@@ -61,4 +61,5 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+set fanout_limit 8
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
