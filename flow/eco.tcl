@@ -20,6 +20,11 @@ exec env DATABASE=$build/$eco_in.odb SPEF_PREFIX=$build/$eco_in \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 set worst [check_extracted_timing ${eco_out}_before $build/$eco_in.odb $build/$eco_in]
 remove_fillers
+# The diodes go before any parasitics or incremental routing are set up: removed after
+# global_route -start_incremental, they left the antenna repair a dangling cell (a crash in
+# the first run of this change). Their nets are rerouted below.
+set diode_nets [lmap net [nets_over_fanout 1] {$net getName}]
+remove_diodes_over_fanout eco
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${eco_in}_$corner.spef
@@ -54,6 +59,9 @@ proc pin_sets {} {
 }
 
 set before [pin_sets]
+foreach name $diode_nets {
+  dict unset before $name
+}
 global_route -start_incremental
 
 # Slow drivers
@@ -109,8 +117,6 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
   }
 }
 puts "eco: $swapped buffers swapped for the next size"
-
-remove_diodes_over_fanout eco
 
 # The resizer stops (EST-0104) on cells swapped after the parasitics were loaded, so they
 # are loaded again.

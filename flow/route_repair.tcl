@@ -23,6 +23,11 @@ exec env DATABASE=$build/$stage_in.odb SPEF_PREFIX=$build/$stage_in \
   openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout
 check_extracted_timing ${stage_out}_before $build/$stage_in.odb $build/$stage_in
 remove_fillers
+# The diodes go before any parasitics or incremental routing are set up: removed after
+# global_route -start_incremental, they left the antenna repair a dangling cell (a crash in
+# the first run of this change). Their nets are rerouted below.
+set diode_nets [lmap net [nets_over_fanout 1] {$net getName}]
+remove_diodes_over_fanout "route repair"
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${stage_in}_$corner.spef
 }
@@ -186,11 +191,13 @@ proc buffer_sram_pins {macro slew_limit_ns cap_limit_ff cell stage} {
 # Sign-off extracts with the same rules and adds 12% of capacitance at the slow corner, and a
 # changed net is only estimated here, so slew, capacitance and setup are repaired with margin.
 set before [net_pins]
+foreach name $diode_nets {
+  dict unset before $name
+}
 global_route -start_incremental
 buffer_scan_ports sg13g2_buf_2 $stage_out
 # The SRAM's Liberty at the slow corner: 0.5952 ns on its inputs, 64 fF on its outputs.
 buffer_sram_pins $sram 0.5952 64 sg13g2_buf_4 $stage_out
-remove_diodes_over_fanout "route repair"
 
 # Nets that a repair adds or changes have no extracted parasitics, and with nothing else
 # loaded the resizer timed them as bare pins (EST-0027), which left a weak buffer on a
