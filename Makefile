@@ -76,16 +76,16 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/route.tcl)
 
 $(BUILD)/5_2_route_repair.stamp: $(BUILD)/5_route.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route_repair.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_4_eco.stamp: $(BUILD)/5_3_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/extract.tcl flow/check_timing.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/route_repair.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/5_5_eco.stamp: $(BUILD)/5_4_eco.stamp FORCE
-	$(call stamp,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/extract.tcl flow/check_timing.tcl)
+	$(call stamp,$< $(LIBRARY) $(SDC) flow/eco.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/check_timing.tcl)
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_5_eco.stamp FORCE
 	$(call stamp,$< $(LIBRARY) $(SDC) flow/final.tcl flow/extract.tcl flow/check_timing.tcl)

@@ -1,5 +1,6 @@
 # Stage 5, last part: electrical and timing ECO on the routed database
 source flow/lib.tcl
+source flow/antenna_diodes.tcl
 
 # The repair rounds leave a pin or two over a limit, where the antenna diodes that a round
 # adds after its repair sit on a net that it has just buffered: the run of commit 9cd7cb4
@@ -25,6 +26,7 @@ remove_fillers
 # the first run of this change). Their nets are rerouted below.
 set diode_nets [lmap net [nets_over_fanout 1] {$net getName}]
 remove_diodes_over_fanout eco
+renumber_diodes
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${eco_in}_$corner.spef

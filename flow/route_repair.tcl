@@ -3,6 +3,7 @@
 # round again on the result before, to fix what the estimated wires of the changed nets and
 # the antenna diodes left.
 source flow/lib.tcl
+source flow/antenna_diodes.tcl
 
 set stage_in [expr {[info exists ::env(REPAIR_IN)] ? $::env(REPAIR_IN) : "5_route"}]
 set stage_out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "5_2_route_repair"}]
@@ -28,6 +29,7 @@ remove_fillers
 # the first run of this change). Their nets are rerouted below.
 set diode_nets [lmap net [nets_over_fanout 1] {$net getName}]
 remove_diodes_over_fanout "route repair"
+renumber_diodes
 foreach corner {slow fast} {
   read_spef -corner $corner $build/${stage_in}_$corner.spef
 }
