@@ -20,7 +20,8 @@ export TMPDIR := /tmp
 # The tree also follows the size of the environment, which moves the heap: a stage under
 # `make signoff` and one under `make final` built different trees, so OpenROAD gets only
 # the variables below. The checkout's path moves it too, which nothing here can fix.
-OPENROAD_ENV := PATH FLOW_HOME PDK_ROOT PYTHON_EXE BUILD_DIR FLOW_THREADS TMPDIR CORNER MODE EXTRA_SDC
+OPENROAD_ENV := PATH FLOW_HOME PDK_ROOT PYTHON_EXE BUILD_DIR FLOW_THREADS TMPDIR CORNER MODE EXTRA_SDC \
+  REPAIR_IN REPAIR_OUT ECO_IN ECO_OUT
 OPENROAD := setarch $(shell uname -m) -R env -i \
   $$(for name in $(OPENROAD_ENV); do [ -z "$${!name+x}" ] || echo "$$name=$${!name}"; done) openroad
 openroad_only = start=$$(date +%s); \
