@@ -815,11 +815,14 @@ A clock gate that the placer left more than 150 um from the centre of its regist
 The tree builder still leaves a few of its upper buffers driving 16 buffers below them: in the first routed run of this structure, the ``pclk`` root, the two record-stream branch buffers and the two upper buffers of the tracking unit's record clock failed sign-off's fanout limit.
 After the tree, every clock net with more than eight loads therefore has its loads split by position behind new buffers, before the branches are balanced.
 
-The port registers of the cameras and the record stream get branches of their own.
-They are found from the ports through the netlist, as the registers that a port reaches directly or through buffers (26 or 27 for each camera, 114 for the record stream).
+The port registers of the cameras, the record stream and the scan ports get branches of their own.
+They are found from the ports through the netlist, as the registers that a port reaches directly or through buffers (29 or 30 for each lane, camera and scan together, and 114 for the record stream).
 Each branch forks ahead of its tap buffer, runs to the centre of its port registers beside their pins, and ends there in a small tree whose leaves all have the same depth.
 The registers of an interface therefore share every buffer down to that small tree, and the branch as a whole is balanced against the rest of its tap.
-The scan ports' registers are the ends of the chains, spread over the block, and they stay on the leaves of their own trees.
+The scan ports' registers are the ends of the chains, and sign-off holds them to the same skew, because ``scan_in`` and ``scan_out`` have budgets in operation too.
+Stitching puts every chain end of ``clk`` within about 170 um of the west edge, so the lane branches take the ends that hang on their taps.
+The ends behind a lane's datapath gate stay on that gate's tree.
+In release 1.0's flow the chain ends stayed on the leaves of their own trees, and in the first clean run of release 1.1 one of them arrived 0.58 ns after the mean (release 1.1 record).
 ``pclk`` (87 registers) has a small tree of its own in the south-east.
 
 The tree builder balances each net on its own, so a branch behind a clock gate arrives later than the free registers beside the gate.
@@ -1013,7 +1016,8 @@ On the placed databases after the clock stage and its repair (``4_cts``), with p
 
 The sized tree is about 0.35 ns longer at the slow corner, since its cells are slower, and its skew stays under the 0.5 ns aim on the estimate.
 On the routed layout of the release 1.1 work run, with sign-off's parasitics, ``clk`` reaches its registers in 3.005 to 3.654 ns at the slow corner (skew 0.649 ns, over the aim) and in 1.193 to 1.407 ns at the fast corner, the port registers lie within 0.125 ns of their mean, and five clock pins see 150 to 170 ps of slew at the slow corner, over the bound that we set ourselves there.
-The routed figures of release 1.1 are in the release 1.1 work record.
+On the layout of the release 1.1 candidate (commit ba023ae), ``clk`` reaches its registers in 2.788 to 3.455 ns at the slow corner (skew 0.667 ns, still over the aim) and in 1.138 to 1.369 ns at the fast corner, the port registers, scan ports included, lie within 0.156 ns of their mean, every register clock pin is within 146 ps at the slow corner, and one inner pin below the register file's transfer gate sees 253 ps, over the 200 ps bound.
+The routed figures are in the release 1.1 work record and the release 1.1 record.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1126,6 +1130,7 @@ They delay every sink alike, so they cost recovery margin at the slow corner and
 
 On the routed layout of the release 1.1 work run, with sign-off's parasitics, the worst recovery slack from ``u_core_reset`` is +2.106 ns at the slow corner and +5.659 ns at the fast one, and the worst removal slack +4.110 ns and +1.638 ns, so every path keeps more than 1 ns.
 The tree has 1,447 cells for 9,986 sinks, and its worst slew on the placement estimate is 0.325 ns at the slow corner.
+On the layout of the release 1.1 candidate (commit ba023ae, release 1.1 record) the worst recovery slack from ``u_core_reset`` is +1.938 ns at the slow corner and +5.584 ns at the fast one, and the worst removal slack +4.258 ns and +1.670 ns.
 
 Scan
 ----
@@ -1207,4 +1212,12 @@ The next round of that run then ended at +0.217 ns and its extraction read +0.12
 After each extraction the flow also times both modes with sign-off's SDC in sessions of their own (``flow/check_timing.tcl``), since a second SDC read into one session left the first one's exceptions behind.
 The electrical ECO then repairs timing where any mode's extracted slack is under the closure margins of +0.1 ns for setup and +0.03 ns for hold, and runs up to three rounds.
 A round whose input already meets every margin and every electrical limit passes it on unchanged.
-The final stage times both modes once more and prints ``TIMING MISS`` with the worst figures when a slack is negative, and ``make signoff`` still runs sign-off, the own checks and the views on that layout and fails at its end.
+The final stage times both modes once more and prints ``TIMING MISS`` with the worst figures when a slack is negative, and ``ELECTRICAL MISS`` when a slew, capacitance or fanout limit is broken.
+``make signoff`` still runs sign-off, the own checks and the views on that layout and fails at its end.
+
+Antenna diodes need care in every repair on a routed database.
+The timer counts a diode as a load and sign-off does not.
+In the first clean run of release 1.1 a broadcast net from the east column had eight gates and two diodes, and each ECO round moved the gates behind a new buffer and left one diode, 600 um away, on the driver's side, so that after three rounds an sg13g2_buf_2 drove 702 fF against its limit of 600 fF.
+Each repair round therefore removes the diodes of every net over the fanout limit of 8 together with the fillers, before it loads any parasitics or starts incremental routing, so that only real loads are split, and the antenna repair after the reroute puts back what the new wires need.
+Removed later in the round, the diodes crashed that antenna repair.
+The rounds count fanout without diodes, as sign-off does.

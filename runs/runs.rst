@@ -163,3 +163,22 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations, 0 antennas; DRC not run; 52.05 mW
      - 1,116,854
+   * - clean ``make signoff`` of commit 26d4977, and a second run with the same command (release 1.1 record)
+     - changed at 1ccc9d7
+     - routed, GDS, sign-off stopped in DRC
+     - +0.278 (flow's final stage)
+     - 0
+     - +0.052 (flow, fast)
+     - 0
+     - 0 router violations; sign-off failed electrical (702 fF on one net) and port skew (0.576 ns); 52.76 mW
+     - 1,124,638 (flow)
+   * - release 1.1 candidate, commit ba023ae, two clean runs with the same final database (release 1.1 record)
+     - changed at 1ccc9d7
+     - routed, GDS, sign-off's record groups and release run
+     - +0.354 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0
+     - 0 router violations; sign-off failed electrical (602.4 fF on one pin); DRC and LVS not yet read; 52.60 mW
+     - 1,122,664
+
