@@ -295,5 +295,18 @@ By group and unit, from ``scripts/power_report.py`` on sign-off's per-instance t
 By unit, the named cells of each lane draw 11.10 to 11.25 mW with its two SRAMs (correction 3.2 mW a tap, SRAM included, gradient 2.1 to 2.2, peak stage 1.6 to 1.7, camera interface 0.5 to 0.6, fit under 0.05 behind its new gate), the east column's registers 1.36 mW (record output 0.66), and the clock tree and all logic, whose cells lose their names in synthesis, 17.72 mW.
 The first clean run of commit 26d4977 drew 52.76 mW on the same workload.
 
-Not run or not finished on the candidate: ``signoff run --release``, which was started after the record run to read DRC and LVS and would fail on the capacitance miss in any case, had not ended when this record was written; the full sign-off run with the kit's extra DRC rules, started beside it at 4 cores, had not ended when this record was written.
+``signoff run --release`` was then run in the same checkout, against the record that the run above had written there, to read the checks that the record run leaves out:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1249 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  lvs          10 of 10 items passed, 1325 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kutno_edg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its record check compared with that checkout's new record, not with the committed one, so it says only that the two sign-off runs agree.
+The full sign-off run with the kit's extra DRC rules, started in the other checkout at 4 cores, had passed LVS (10 of 10) and had not ended when this record was written.
 

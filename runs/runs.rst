@@ -174,11 +174,11 @@ A dash means the stage did not produce the figure.
      - 1,124,638 (flow)
    * - release 1.1 candidate, commit ba023ae, two clean runs with the same final database (release 1.1 record)
      - changed at 1ccc9d7
-     - routed, GDS, sign-off's record groups and release run
+     - routed, GDS, sign-off's record groups and release run (29 passed, electrical failed)
      - +0.354 (sign-off)
      - 0
      - +0.048 (sign-off, fast)
      - 0
-     - 0 router violations; sign-off failed electrical (602.4 fF on one pin); DRC and LVS not yet read; 52.60 mW
+     - 0 router violations; sign-off failed electrical (602.4 fF on one pin); DRC main rules and LVS pass; 52.60 mW
      - 1,122,664
 

@@ -14,7 +14,7 @@ The design is **signed off** at release 1.0, commit c3b79de, for its recorded la
 A clean run of that commit on another machine missed recovery by 0.072 ns on the reset net, which repair had buffered with nothing in the plan to shape it, and a run of the same commit here did not repeat the miss (86.18 mW, setup +0.133 ns, hold +0.051 ns).
 
 Release 1.1 is **not signed off**.
-Its candidate, commit ba023ae, designs the reset's distribution as a tree and recovers power: on the layout of its two clean runs, which wrote the same final database, the power goal of 65 mW is met at 52.60 mW (release 1.0: 86.2 mW), and sign-off's record groups pass every check but one (DRC and LVS not yet read).
+Its candidate, commit ba023ae, designs the reset's distribution as a tree and recovers power: on the layout of its two clean runs, which wrote the same final database, the power goal of 65 mW is met at 52.60 mW (release 1.0: 86.2 mW), and sign-off passes every check but one: `signoff run --release` on it gave 29 passed and failed only `electrical`.
 That one is `electrical`: the output of `u_regs.table_low_hold[27]_reg`, which drives bit 27 of the table write data to the three lanes, carries 602.4 fF against its 600 fF limit at the slow corner, and the ECO rounds report the miss but add no buffer.
 It stands as the one pending row in `signoff/pending` (section Release 1.1, candidate).
 Neither clean run was one uninterrupted `make signoff`: both started at commit 4e33d38, stopped three times in the extracted repair rounds on faults that commits 1abad09, e7d0b7f and ba023ae fix, and went on each time with `make final` from the round that had stopped, the earlier stages having the same inputs by content.
@@ -48,8 +48,8 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Static IR drop | 3% per rail | 0.04% (0.53 mV) at 52.60 mW; sign-off's IR check passes | release 1.1 record |
 | Routing, antennas, grid, macros | sign-off | passed | release 1.1 record |
 | Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 27 of 30 and 18 of 20 in control logic on the default draw | release 1.1 record |
-| LVS | no violation | not yet read on the candidate: its release run was still running when this was written (release 1.0: passed, 10 of 10 items) | release 1.1 record |
-| DRC | no violation | not yet read on the candidate: its release run (main rules) and a full run (extra rules) were still running when this was written | release 1.1 record |
+| LVS | no violation | passed (10 of 10 items) in the release run on the candidate | release 1.1 record |
+| DRC | no violation | passed (3 of 3 items) with the main rules in the release run on the candidate; the full run with the kit's extra rules had not ended when this was written; density not checked by sign-off | release 1.1 record |
 
 ## Verification
 
@@ -116,7 +116,7 @@ Its RTL differs from release 1.0's in one change, register clock gates (commit 1
 - OpenROAD with address-space randomization off and with only the flow's variables in its environment, since the clock tree builder followed both (repeatable-runs record and release 1.1 record)
 
 Two clean runs of the commit, in checkouts whose paths have the same length, wrote the same databases at every stage, the final one included.
-On that layout sign-off's function, logic, layout and timing groups with `--record` passed 24 checks and failed `electrical` on the one pin above.
+On that layout sign-off's function, logic, layout and timing groups with `--record` passed 24 checks and failed `electrical` on the one pin above, and `signoff run --release`, run in the same checkout against that run's record to read DRC and LVS, passed 29 checks (DRC with the main rules, LVS, goals, lock, record) and failed only `electrical`.
 Every own check passed on it: the floorplan check with the lane rule, bit-slice sites and exceptions, the scan shift and four-state simulations, the clock figures in each mode at the slow and fast corners, and `make views` with the view comparison.
 `runs/signoff.csv` still holds release 1.0's figures, since the candidate is not signed off, and *Kutno-EDG integration notes* still describe release 1.0's views.
 
@@ -134,7 +134,7 @@ The layout repeats exactly only in a checkout whose path has as many characters 
 Open before release 1.1:
 
 - The capacitance miss on `u_regs.table_low_hold[27]_reg/Q` (602.4 fF against 600, slow corner), which the ECO's `repair_design` reports and leaves. A buffer beside the driver, by script on the routed database, is the planned fix; it was not tried in this stop.
-- The release itself: `--record` and `--release` on a layout without a miss, DRC with the kit's extra rules on it, and the integration notes.
+- The release itself: `--record` and `--release` on a layout without the miss, DRC with the kit's extra rules on it, and the integration notes.
 - Neither clean run was one uninterrupted `make signoff`: each stopped three times in the repair rounds and went on with `make final` (release 1.1 record).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
