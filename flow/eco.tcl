@@ -43,6 +43,38 @@ if {!$electrical && !$setup_short && !$hold_short} {
   exit
 }
 
+# Output pins whose extracted load is over a share of their capacitance limit, as a dict of
+# pin name to {load limit} in fF. OpenSTA gives no pin's limit but in its check report, so
+# the report of the worst pins is read; a line that does not parse stops the stage.
+proc pins_near_capacitance_limit {share {count 200}} {
+  set_cmd_units -capacitance fF
+  utl::teeStringBegin
+  report_check_types -max_capacitance -max_count $count -no_line_splits
+  set text [utl::teeStringEnd]
+  set_cmd_units -capacitance pF
+  set pins {}
+  set rows 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max capacitance" || [string match Pin* $line]
+        || [string match ---* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)$} $line \
+          -> pin limit load]} {
+      error "capacitance report: unparsed line: $line"
+    }
+    incr rows
+    if {$load > $share * $limit} {
+      dict set pins $pin [list $load $limit]
+    }
+  }
+  if {!$rows} {
+    error "capacitance report: no pins"
+  }
+  return $pins
+}
+
 # Nets whose pins are new, gone or moved are rerouted.
 proc pin_sets {} {
   set pins {}
@@ -71,9 +103,18 @@ global_route -start_incremental
 # does not reach it: in the run of commit 46e8466 an sg13g2_nand3_1 in the east column drove
 # 186 fF over 450 um at 2.504 ns here, and sign-off read 2.529 ns against Liberty's 2.507.
 # Every other cell whose extracted output slew is over 80% of that limit gets an
-# sg13g2_buf_4 beside it, which then drives the whole net. This comes before the swaps
-# below, since insert_buffer stops (EST-0104) on cells swapped after the parasitics were loaded.
+# sg13g2_buf_4 beside it, which then drives the whole net.
+# Loaded drivers
+# A logic cell or register can also sit just under or over its capacitance limit, where
+# repair_design, which rebuilds a net from its placement estimate, adds nothing: in the
+# release 1.1 candidate (commit ba023ae) u_regs.table_low_hold[27]_reg drove 602.4 fF
+# against 600 to the three lanes, and three rounds each reported the net repaired with no
+# buffer. Every such cell whose extracted load is over 90% of its limit gets a buffer beside
+# it too: an sg13g2_buf_4 (1.2 pF), or an sg13g2_buf_8 for a load over 60% of that.
+# This comes before the swaps below, since insert_buffer stops (EST-0104) on cells swapped
+# after the parasitics were loaded.
 set slew_limit_ns 2.507
+set loaded [pins_near_capacitance_limit 0.9]
 set inserted 0
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set cell [get_cells -of_objects $pin]
@@ -81,20 +122,28 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   if {[get_property $library_cell is_buffer] || [get_property $library_cell is_memory]} {
     continue
   }
-  if {[get_property $pin slew_max] <= 0.8 * $slew_limit_ns} {
+  set name [get_full_name $pin]
+  set slew_ns [get_property $pin slew_max]
+  if {[dict exists $loaded $name]} {
+    lassign [dict get $loaded $name] load_ff limit_ff
+    set buffer [expr {$load_ff > 0.6 * 1200 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    set reason [format "%.1f fF of %.0f" $load_ff $limit_ff]
+  } elseif {$slew_ns > 0.8 * $slew_limit_ns} {
+    set buffer sg13g2_buf_4
+    set reason [format "%.3f ns" $slew_ns]
+  } else {
     continue
   }
-  set slew_ns [get_property $pin slew_max]
   set net [get_nets -of_objects $pin]
   set inst [sta::sta_to_db_inst $cell]
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+  insert_buffer -buffer_cell $buffer -net $net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_drive -net_name eco_drive_net
-  puts [format "eco: sg13g2_buf_4 after %s, %.3f ns before" [get_full_name $pin] $slew_ns]
+  puts "eco: $buffer after $name, $reason before"
   incr inserted
 }
-puts "eco: $inserted slow drivers buffered"
+puts "eco: $inserted slow or loaded drivers buffered"
 
 # Weak drivers
 # In the run of commit 5ddddcf repair_design left two sg13g2_buf_1 over their 300 fF limit
