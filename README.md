@@ -16,7 +16,9 @@ A clean run of that commit on another machine missed recovery by 0.072 ns on the
 Release 1.1 is **not signed off**.
 Its candidate, commit ba023ae, designs the reset's distribution as a tree and recovers power: on the layout of its two clean runs, which wrote the same final database, the power goal of 65 mW is met at 52.60 mW (release 1.0: 86.2 mW), and sign-off passes every check but one: `signoff run --release` on it gave 29 passed and failed only `electrical`.
 That one is `electrical`: the output of `u_regs.table_low_hold[27]_reg`, which drives bit 27 of the table write data to the three lanes, carries 602.4 fF against its 600 fF limit at the slow corner, and the ECO rounds report the miss but add no buffer.
-It stands as the one pending row in `signoff/pending` (section Release 1.1, candidate).
+Commit 04dc0ff gives every logic cell or register whose extracted load is over 90% of its limit a buffer in the ECO rounds.
+Its ECO rounds, run from the candidate's own `5_4_eco` database at 8 threads in a checkout of the same path length, put an sg13g2_buf_4 after that pin, and sign-off's `electrical`, `slack`, `antenna` and `routing` checks then passed on the new final database (run of 27 December in the release 1.1 record), so the pending row is removed and `signoff/pending` is gone.
+Release 1.1 waits for a clean `make signoff` of that flow.
 Neither clean run was one uninterrupted `make signoff`: both started at commit 4e33d38, stopped three times in the extracted repair rounds on faults that commits 1abad09, e7d0b7f and ba023ae fix, and went on each time with `make final` from the round that had stopped, the earlier stages having the same inputs by content.
 
 The table gives the figures of the release 1.1 candidate.
@@ -33,7 +35,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.788 to 3.455 ns at the slow corner (skew 0.667 ns over 10,021 registers), 1.138 to 1.369 ns at the fast corner; `pclk` 0.664 to 0.690 ns | release 1.1 record, clock figures |
 | Clock-pin slew | 150 ps at the typical corner | passes; 145.8 ps worst at a register at the slow corner | same |
 | Reset release | recovery and removal met, 1 ns to spare by construction (plan) | from `u_core_reset`: recovery at least +1.938 ns, removal at least +1.670 ns over the slow and fast corners | release 1.1 record |
-| Slew, capacitance, fanout | sign-off | **fails** one item: 602.4 fF against 600 at `u_regs.table_low_hold[27]_reg/Q`, slow corner, both modes (17 of 19 items pass); pending | release 1.1 record |
+| Slew, capacitance, fanout | sign-off | the candidate failed one item: 602.4 fF against 600 at `u_regs.table_low_hold[27]_reg/Q`, slow corner, both modes (17 of 19 items pass); the ECO rounds of commit 04dc0ff buffer it, and electrical passed on their layout | release 1.1 record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
 | Outline | at most 3,786,827 um2 (locked goal), 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (3,786,827 um2, 1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core); sign-off's goals pass | floorplan check, release 1.1 record |
