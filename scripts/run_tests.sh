@@ -41,6 +41,28 @@ bad() {
   "$@" > build/tests/last_bad.log 2>&1
 }
 
+# A test that the RTL fails, listed as a miss in the README: it is run every time, and the suite
+# fails if it stops failing in the listed way, so that the list is kept up to date
+misses=()
+listed_miss() {
+  local name=$1 expected=$2
+  shift 2
+  local log=build/tests/$name.log
+  if "$@" > "$log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name: the listed miss passed, so the README's list is out of date"
+  elif grep -q -- "$expected" "$log"; then
+    misses+=("$name")
+    echo "MISS  $name (listed in the README): $(grep -m 1 -- "$expected" "$log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name: failed without '$expected', last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
 # Sign-off groups that need only the sources
 step signoff_function signoff run signoff/kutno_edg.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out build/signoff/kutno_edg.function
@@ -104,6 +126,28 @@ cand_queue_bad() {
 }
 step cand_queue_bad must_fail "CAND QUEUE FAIL: .*Assertion failed" bad cand_queue_bad
 
+# The camera registers' unit test, then the same test with every staged write also loading C3,
+# and with the shadow counter's gate closed for a step of 8
+step regs tests/regs/run.sh build/tests/regs rtl
+regs_bad() {
+  local copy=build/tests/regs_$1_bad
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  sed -i "$2" "$copy/rtl/$3"
+  grep -q -- "$4" "$copy/rtl/$3" || { echo "the fault was not applied"; return 1; }
+  tests/regs/run.sh "$copy/work" "$copy/rtl" "${@:5}"
+}
+step regs_c3_bad must_fail "REGS FAIL: .*C3 read" bad regs_bad c3 \
+  "s/^\( *\)end else if (accepted) begin$/&\n\1  staged.c3 <= write_data[17:0];/" edg_regs_camera.sv \
+  "^ *staged.c3 <= write_data\[17:0\];"
+step regs_step_bad must_fail "REGS FAIL: .*SHADOW_OVERFLOWS read" bad regs_bad step \
+  "s/\.enable(step != 4'd0)/.enable({~step[3], step[2:0]} != 4'd0)/" edg_regs_counter.sv "~step\[3\]" +cases=c
+
+# A second apply while a line from before a disabling apply is still in flight: the RTL loads
+# that line's bank under it
+listed_miss regs_old_bank "REGS FAIL: case old bank" tests/regs/run.sh build/tests/regs_old_bank rtl +cases=d
+
 # Power by group and unit on eleven rows taken from sign-off's power table of a release 1.0
 # layout, and the same rows cut short
 step power_report python3 scripts/power_report.py tests/power/instances.tsv
@@ -111,7 +155,7 @@ step power_report_bad must_fail "POWER REPORT FAIL: .*cannot parse" bad python3 
   tests/power/instances_cut.tsv
 
 echo
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, ${#misses[@]} listed misses${misses[*]:+ (${misses[*]})}"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
   exit 1

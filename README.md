@@ -58,10 +58,16 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 The reference model in `model/` is bit-exact at the record level and has its own tests (`make model`).
 The testbench in `tb/` compares every record with the model's and has eight runs, 8.4 s together on RTL.
 On the default draw of `signoff`, 27 of 30 mutants over all modules and 18 of 20 in control logic are caught on the RTL of release 1.1 (26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (sign-off's record run on the release 1.1 candidate).
-On seed 2 release 1.0's RTL gave 25 of 30 (83%), under sign-off's 85%; sign-off judges the default draw, and seed 2 has not been run on release 1.1's RTL.
+Sign-off judges the default draw.
+On seed 2 release 1.0's RTL gave 25 of 30 (83%), and release 1.1's RTL gives 23 of 30 (76.7%, `signoff run --only mutants --seed 2` on commit 90d638a), both under sign-off's 85%.
 The testbench and its cases are locked, so a survivor cannot get a new test there, and sign-off's mutation score comes from that testbench alone.
-Each survivor was read against the specification, and none changes what a port or a register that the specification names shows.
-The candidate queue's survivors get a unit test of their own (`tests/cand_queue/`, Verilator), which keeps a scoreboard of every entry and fills the queue to its depth of 10 and holds it there; it fails on copies of the RTL with survivor 32's fault (bank 0 only) and with survivor 95's, made by `sed`, and the test suite runs it on the first as its bad input:
+Each survivor was read against the specification.
+The survivors of the default draw change nothing that a port or a register named by the specification shows, and one of seed 2's does, in a way that the locked testbench never exercises (C3's case match, below).
+Those survivors get unit tests of their own (Verilator, with a scoreboard against a model of the unit, in `tests/cand_queue/` and `tests/regs/`).
+The candidate queue's test fills the queue to its depth of 10 and holds it there.
+The camera registers' test writes the staged set in shuffled orders, applies it beside lines in flight at changing rates, and drives every counter step from 0 to 15 and every counter to its stop at 0xFFFF.
+Each test fails on copies of the RTL with the survivor's fault made by `sed`, and the test suite runs them on those copies as bad inputs.
+Seed 2's other survivors are of the kinds in the first rows below (the lane's clock gate held open, and registers loaded before every use left without reset).
 
 | Survivor | Why no test shows it |
 |---|---|
@@ -72,6 +78,23 @@ The candidate queue's survivors get a unit test of their own (`tests/cand_queue/
 | candidate queue entry 3 shift inverted | shows only with five entries in a bank, or four with a push and a pop in one cycle, which two lines in flight do not reach; the unit test catches it |
 | candidate queue entry 4 shift stuck at 0 | equivalent: entry 4 is the last of a five-entry bank, so its shift term is always 0 |
 | candidate queue pop, `read_bank == bank` inverted (release 1.1's draw, lane 1, bank 0) | bank 0 frees the head that the fit took only when bank 1's head is taken, so order is kept and bank 0 loses one entry of its five; a line gives at most nine entries at two a cycle while the fit takes one, which fills no bank, so only the capacity is lost; the unit test catches it |
+| C3's case match stuck at 1 in the staged set (seed 2, camera 0) | every accepted write to a staged register then also loads C3, so C3 reads back and is applied wrong whenever another staged register is written after it; the testbench writes each set in register order with C3 last. The camera registers' unit test catches it |
+| bit 3 of the shadow-overflow counter's step inverted in its clock-gate enable (seed 2, camera 2) | a step of exactly 8 is not counted, but a line leaves at most `STRANDS` shadows without a slot (2 here, 6 at most), so no step of 8 reaches the counter in the block. The unit test drives the counter's own input with every step and catches it |
+
+### Known fault: a second apply beside a line left from before a disabling apply
+
+The camera registers' unit test found a fault in the RTL of releases 1.0 and 1.1, which no mutant draw covers.
+A line in flight on set A can have its bank loaded with a new set under it, against the rule that every processed line uses one set throughout (*Kutno-EDG interface*, section Settings and apply).
+It takes three steps in one camera:
+
+1. Line 0 runs on set A.
+2. A set that disables the lane is applied at line 1's first beat while line 0 is still in flight, so line 1 is not processed and one line stays in flight, on the bank that is no longer current.
+3. `APPLY` is written again while line 0 is still in flight, that is, within the 39 to 48 cycles of its tail.
+
+The bank load (`pending && room && current != bank` in `edg_regs_camera`) then copies the staged set into line 0's bank, and line 0's remaining calibration steps and its gate use the new set.
+Software that applies a set with `ENABLE` = 0 and then waits for the lane's idle bit in `STATUS` before its next apply never meets the fault, and *Kutno-EDG integration notes* (section Software start-up) now ask for that wait.
+Case `d` of the unit test shows it, and the test suite runs it as a listed miss (`regs_old_bank`), which fails the suite once the case passes.
+The fix is an RTL change (no load, and no apply at a line start, while the line in flight is on the non-current bank), which moves the whole layout, so it is left for the next release.
 
 ## Tools and use
 
@@ -141,7 +164,7 @@ Open before release 1.1:
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
 - The clock's skew at the slow corner is 0.667 ns over 10,021 registers on sign-off's parasitics (sign-off's own figure 0.635 ns), over the aim of 0.5 ns, and one inner pin of the `clk` tree (`clkbuf_1_0_0_u_regs.transfer_clk/A`, below the register file's transfer gate) sees 253 ps of slew at the slow corner, over the plan's own bound of 200 ps. Every register clock pin is within 150 ps at the slow corner (145.8 ps worst).
-- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, the candidate queue's unit test catches two of them, and seed 2 has not been run on release 1.1's RTL.
+- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, and the unit tests catch four of them. Seed 2 gives 23 of 30 on release 1.1's RTL, under the 85% that sign-off asks of the default draw.
 - Design review row 19: a whole `make signoff` on a layout that misses timing has not been run.
 
 ## Documents
