@@ -1017,6 +1017,9 @@ On the placed databases after the clock stage and its repair (``4_cts``), with p
 The sized tree is about 0.35 ns longer at the slow corner, since its cells are slower, and its skew stays under the 0.5 ns aim on the estimate.
 On the routed layout of the release 1.1 work run, with sign-off's parasitics, ``clk`` reaches its registers in 3.005 to 3.654 ns at the slow corner (skew 0.649 ns, over the aim) and in 1.193 to 1.407 ns at the fast corner, the port registers lie within 0.125 ns of their mean, and five clock pins see 150 to 170 ps of slew at the slow corner, over the bound that we set ourselves there.
 On the layout of the release 1.1 candidate (commit ba023ae), ``clk`` reaches its registers in 2.788 to 3.455 ns at the slow corner (skew 0.667 ns, still over the aim) and in 1.138 to 1.369 ns at the fast corner, the port registers, scan ports included, lie within 0.156 ns of their mean, every register clock pin is within 146 ps at the slow corner, and one inner pin below the register file's transfer gate sees 253 ps, over the 200 ps bound.
+On the layout of release 1.1 (commit 90d638a, release 1.1 record), which differs from the candidate's by one data buffer and its reroute, ``clk`` reaches its registers in 2.787 to 3.451 ns at the slow corner (skew 0.664 ns) and in 1.138 to 1.369 ns at the fast corner, the port registers lie within 0.158 ns of their mean, every register clock pin is within 145 ps at the slow corner, and the same inner pin sees 253.8 ps.
+That pin's driver is the root buffer of the transfer tree, an sg13g2_buf_4 that drives 148 fF to two branches 105 and 190 um away, and why the sizing pass left it at that size has not been traced.
+The skew and this pin stay open for the next release.
 The routed figures are in the release 1.1 work record and the release 1.1 record.
 
 Clock gates
@@ -1131,6 +1134,7 @@ They delay every sink alike, so they cost recovery margin at the slow corner and
 On the routed layout of the release 1.1 work run, with sign-off's parasitics, the worst recovery slack from ``u_core_reset`` is +2.106 ns at the slow corner and +5.659 ns at the fast one, and the worst removal slack +4.110 ns and +1.638 ns, so every path keeps more than 1 ns.
 The tree has 1,447 cells for 9,986 sinks, and its worst slew on the placement estimate is 0.325 ns at the slow corner.
 On the layout of the release 1.1 candidate (commit ba023ae, release 1.1 record) the worst recovery slack from ``u_core_reset`` is +1.938 ns at the slow corner and +5.584 ns at the fast one, and the worst removal slack +4.258 ns and +1.670 ns.
+On the layout of release 1.1 (commit 90d638a, release 1.1 record) they are +1.945 ns and +5.586 ns for recovery and +4.256 ns and +1.670 ns for removal, so every path keeps more than 1 ns at both corners.
 
 Scan
 ----

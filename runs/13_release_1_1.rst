@@ -310,3 +310,164 @@ The first clean run of commit 26d4977 drew 52.76 mW on the same workload.
 Its record check compared with that checkout's new record, not with the committed one, so it says only that the two sign-off runs agree.
 The full sign-off run with the kit's extra DRC rules, started in the other checkout at 4 cores, had passed LVS (10 of 10) and had not ended when this record was written.
 
+
+The capacitance fix, commit 04dc0ff
+-----------------------------------
+
+``repair_design`` rebuilds a net from its placement estimate, which put the table write-data net under the limit, so it saw nothing to buffer.
+The ECO rounds now read OpenSTA's capacitance report on the extracted wires and give every logic cell or register loaded over 90% of its limit a buffer beside it, an sg13g2_buf_4, or an sg13g2_buf_8 above 720 fF (commit 04dc0ff).
+Only the ECO rounds read the change, so a copy of the candidate's build folder in a checkout with a path of the same length reran only the three ECO rounds and the final stage, at 8 threads:
+
+.. code-block:: text
+
+   eco: 5_4_eco extracted, worst setup 0.331 ns, hold 0.048 ns, 1 electrical violations
+   eco: sg13g2_buf_4 after u_regs.table_low_hold[27]_reg/Q, 603.2 fF of 600 before
+   eco: 6 slow or loaded drivers buffered
+   eco: 5_5_eco_1 extracted, worst setup 0.354 ns, hold 0.048 ns, 0 electrical violations
+   eco: 5_5_eco_1 meets the closure margins, copied unchanged
+   final: timing met in both modes, worst setup 0.354 ns and hold 0.048 ns
+   final: slew, capacitance and fanout within their limits
+
+Sign-off's ``electrical``, ``slack``, ``antenna`` and ``routing`` checks passed on that final database, and ``electrical`` asked for the pending row to go, since nothing failed under it.
+The row was removed in commit 90d638a, which changes nothing else that the flow reads.
+
+The release, commit 90d638a
+---------------------------
+
+Two clean runs were started side by side in checkouts with paths of 12 characters, both at 8 threads.
+Run A is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit 90d638a.
+Run B is ``make final THREADS=8`` of commit 04dc0ff, whose flow is the same file for file, and its checkout was moved to commit 90d638a before the steps of ``make signoff`` that follow the flow were run on its layout (sign-off's full run, the own checks and the views).
+A first run A of commit 04dc0ff was stopped in the routing stage once the pending row was found stale, and started again from a clean checkout of commit 90d638a.
+
+Both runs wrote the candidate's databases up to ``5_4_eco`` and then the same three ECO rounds and final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS, slow (ns)
+     - Hold WNS, fast (ns)
+     - Database, runs A and B
+   * - ``4_cts``
+     - 59,501
+     - -0.001
+     - +0.035
+     - 4c785abc4391
+   * - ``5_route``
+     - 60,247
+     - -0.448
+     - -0.021
+     - 97d5c9bdae72
+   * - ``5_4_eco``, extracted before and after
+     - 60,761
+     - +0.167, +0.330
+     - +0.049, +0.051
+     - df3e15233c04
+   * - first ECO round, extracted before and after
+     - 60,772
+     - +0.331, +0.354
+     - +0.048, +0.048
+     - b85a6ec3354e
+   * - second and third ECO rounds (input copied) and ``6_final``
+     - 60,772
+     - +0.354
+     - +0.048
+     - b85a6ec3354e
+
+Run B's flow took 1 hour 43 minutes, 31 minutes of it in detailed routing and 42 in the three extracted repair rounds.
+
+Run B's checkout, moved to commit 90d638a, then ran sign-off's full run at 6 cores and the own checks.
+Every check that it had finished when run A's figures below were taken had passed, DRC's long decks aside (status at the end of this record).
+The own checks on its layout all passed: the floorplan check (40 of 40, lane cells 2,650, 2,650 and 2,653 in their strips, every camera interface register within 150 um of the west edge), bit-slice sites (1,989 of 1,989 within 5 um), the slice path check in both modes (+0.408 ns at the worst slice path in ``func``), the scan shift simulation (9 chains, 10,108 flip-flops, in Verilator from two random start states and in Icarus with four states), the four-state simulation, ``make views`` and the view comparison (253 signal ports, stand-alone timing of the hand-off netlist and SPEF at +0.354 ns setup and +0.048 ns hold in ``func``).
+
+.. list-table:: Clock figures of release 1.1, ``func``, sign-off's parasitics of run B (``shift`` gives the same)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` registers (10,021)
+     - 2.787 to 3.451 ns, skew 0.664 ns
+     - 1.138 to 1.369 ns, skew 0.231 ns
+   * - SRAM clock pins
+     - 2.709 to 3.193 ns
+     - 1.083 to 1.267 ns
+   * - ``pclk`` registers (87)
+     - 0.664 to 0.690 ns
+     - 0.254 to 0.267 ns
+   * - worst port register off the clock's mean
+     - 0.158 ns (scan), 0.125 ns (camera 1), 0.124 ns (record stream)
+     - 0.071 ns (scan)
+   * - worst slew at a register clock pin
+     - 144.8 ps
+     - 57.1 ps
+   * - worst slew in the tree
+     - 253.8 ps at ``clkbuf_1_0_0_u_regs.transfer_clk/A``
+     - 94.9 ps
+
+The new buffer and its reroute moved the clock figures by a few picoseconds.
+The inner pin over the plan's 200 ps bound is driven by ``clkbuf_0_u_regs.transfer_clk``, an sg13g2_buf_4 at the root of the register file's transfer tree, which drives 148 fF to two branches 105 and 190 um away (flow's own extraction, slow corner).
+It stays open, with the skew.
+
+From ``u_core_reset`` the worst recovery slack is +1.945 ns at the slow corner and +5.586 ns at the fast one, and the worst removal slack +4.256 ns and +1.670 ns (OpenSTA on run B's sign-off parasitics).
+The assertion from ``rst_n`` reaches the last of 10,032 reset pins at 8.511 ns at the slow corner, through the delay cells at the reset tree's root, well inside the 200 ns minimum low time.
+
+Power on the workload is 52.595 mW, the candidate's figure to the microwatt, with one more data buffer (9,152):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Total (mW)
+   * - clock tree buffers and clock gates
+     - 2,933
+     - 10.553
+   * - flip-flops and latches
+     - 10,108
+     - 21.957
+   * - combinational logic
+     - 36,706
+     - 5.388
+   * - data buffers and delay cells
+     - 9,152
+     - 2.034
+   * - macros (six SRAMs)
+     - 6
+     - 12.647
+   * - leakage, all cells
+     -
+     - 0.017
+   * - total
+     -
+     - 52.595
+
+By unit, from ``scripts/power_report.py`` with the clock cells traced from the clock ports, the cells that lost their names in synthesis draw 17.72 mW and the record output 0.66 mW, as in the candidate, and each lane's correction taps draw 3.21 to 3.27 mW with their SRAMs.
+
+The layout picture in the README is drawn from this final database (``scripts/cell_map.tcl``, then ``scripts/layout_picture.py``).
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run A's ``make signoff`` reached sign-off's full run 1 hour 43 minutes after it started, and every check of that run but DRC had passed within 17 minutes (LVS 10 of 10, mutants 27 of 30 and 18 of 20).
+While DRC's decks with the kit's extra rules were still running, two more sign-off runs were started in run A's checkout on the same layout, each with an output folder of its own: the record groups with ``--record`` (25 passed, 17 figures written to ``runs/signoff.csv``), and then the release run, which compares with that record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 337 s
+   PASS  slack        36 of 36 items passed, 340 s
+   PASS  lvs          10 of 10 items passed, 1145 s
+   PASS  drc          3 of 3 items passed, 1306 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=52.595 period_ns=8.333 setup_slack_ns=0.3542 hold_slack_ns=0.04822 ...
+   SIGNOFF PASS kutno_edg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore signed off on this layout, with nothing pending and the power goal met at 52.60 mW.
+Sign-off's own figures are setup +0.354 ns and hold +0.048 ns, line and branch coverage 99.7% and 98.8%, and a static drop of 0.53 mV (0.04%).
+``runs/signoff.csv`` holds the figures of the record run above.
+
+When this was written, DRC with the kit's extra rules was still running in the full runs of both checkouts (decks extra0 and extra4, started 1 hour 15 minutes and 2 hours 5 minutes before), with no marker in the decks that had ended; run A's own checks and views follow its sign-off run and had not run yet, and run B's had all passed.

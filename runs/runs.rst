@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the database of release 1.0 (commit c3b79de, release 1.0 record), where all 25 of those checks passed.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the database of release 1.1 (commit 90d638a, release 1.1 record), where all 25 of those checks passed.
 Timing is at the slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and 0.25 ns of setup uncertainty, and hold at the fast corner.
 Until routing, parasitics are estimated from placement, so the figures are estimates.
 A dash means the stage did not produce the figure.
@@ -181,4 +181,12 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations; sign-off failed electrical (602.4 fF on one pin); DRC main rules and LVS pass; 52.60 mW
      - 1,122,664
-
+   * - release 1.1, commit 90d638a: loaded registers buffered in the ECO rounds; two clean runs with the same final database (release 1.1 record)
+     - changed at 1ccc9d7
+     - routed, GDS, sign-off's full run, release run
+     - +0.354 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC main rules and LVS pass; the extra rules had not ended when recorded; 52.60 mW
+     - 1,122,687
