@@ -470,4 +470,6 @@ Release 1.1 is therefore signed off on this layout, with nothing pending and the
 Sign-off's own figures are setup +0.354 ns and hold +0.048 ns, line and branch coverage 99.7% and 98.8%, and a static drop of 0.53 mV (0.04%).
 ``runs/signoff.csv`` holds the figures of the record run above.
 
-When this was written, DRC with the kit's extra rules was still running in the full runs of both checkouts (decks extra0 and extra4, started 1 hour 15 minutes and 2 hours 5 minutes before), with no marker in the decks that had ended; run A's own checks and views follow its sign-off run and had not run yet, and run B's had all passed.
+When this was written, sign-off's DRC in the full runs of both checkouts was waiting for one deck of the kit's extra rules, extra4, which had run for 2 hours in run A and 2 hours 50 minutes in run B.
+Every other deck had ended in both, extra0 after 1 hour 56 minutes and 2 hours, and their marker files, read here and not yet judged by sign-off, hold no marker.
+Run A's own checks and views follow its sign-off run in ``make signoff`` and had not run; run B's had all passed on the same database.

@@ -147,7 +147,7 @@ Its RTL differs from release 1.0's in one change, register clock gates (commit 1
 
 Open after release 1.1:
 
-- DRC with the kit's extra rules on release 1.1's layout: sign-off's full runs in both clean runs had passed every other check and were still running those decks when this was written. The release run, which leaves them out for a block of over 10,000 cells, passed DRC with the main rules.
+- DRC with the kit's extra rules on release 1.1's layout: sign-off's full runs in both clean runs had passed every other check, and every deck but extra4 had ended with no marker, when this was written. The release run, which leaves those rules out for a block of over 10,000 cells, passed DRC with the main rules. Run A's own checks, which follow its sign-off run, had not run; run B's passed on the same database.
 - The known fault above: an `APPLY` written while a line from before a disabling apply is still in flight loads that line's bank. It needs an RTL change and a new layout.
 - The clock's skew at the slow corner is 0.664 ns over 10,021 registers on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 253.8 ps of slew at the slow corner, over the plan's own bound of 200 ps. Its driver, the root buffer of the register file's transfer tree (an sg13g2_buf_4), drives 148 fF to two branches 105 and 190 um away. Every register clock pin is within 150 ps at the slow corner (144.8 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
