@@ -470,6 +470,19 @@ Release 1.1 is therefore signed off on this layout, with nothing pending and the
 Sign-off's own figures are setup +0.354 ns and hold +0.048 ns, line and branch coverage 99.7% and 98.8%, and a static drop of 0.53 mV (0.04%).
 ``runs/signoff.csv`` holds the figures of the record run above.
 
-When this was written, sign-off's DRC in the full runs of both checkouts was waiting for one deck of the kit's extra rules, extra4, which had run for 2 hours in run A and 2 hours 50 minutes in run B.
-Every other deck had ended in both, extra0 after 1 hour 56 minutes and 2 hours, and their marker files, read here and not yet judged by sign-off, hold no marker.
-Run A's own checks and views follow its sign-off run in ``make signoff`` and had not run; run B's had all passed on the same database.
+Run B's full run then ended with two misses:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11298 s
+         error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+   FAIL  record       17 of 19 items passed, 0 s
+         fail cell_area_um2: 1.1227e+06, recorded as 1.1975e+06 (within 2.39e+04)
+         fail power_mw: 52.595, recorded as 86.173 (within 1.72)
+   SIGNOFF FAIL kutno_edg (not signed off): 28 passed; failed: drc, record
+
+The deck that did not end is extra4 of the kit's extra rules; every other deck had ended, extra0 after 1 hour 56 minutes, and their marker files, read here, hold no marker.
+The record miss is the comparison with release 1.0's figures, which that checkout's ``runs/signoff.csv`` still held, since the record was renewed in run A's checkout.
+Run A's full run was running extra4 at the same point, 2 hours 30 minutes in, when this was written, so its ``make signoff`` will end the same way, and its own checks, which follow the sign-off run, had not run.
+The release run leaves the extra rules out for a block of over 10,000 cells, so it does not depend on them; the full run does, and release 1.0's layout had passed them within the time-out.
+Sign-off's configuration now triples every time-out (``patience = 3``, committed after the release), and a ``make signoff`` with it has not been run.

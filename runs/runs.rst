@@ -188,5 +188,5 @@ A dash means the stage did not produce the figure.
      - 0
      - +0.048 (sign-off, fast)
      - 0
-     - 0 router violations; DRC main rules and LVS pass; the extra rules had not ended when recorded; 52.60 mW
+     - 0 router violations; DRC main rules and LVS pass; the extra rules' deck extra4 ran past sign-off's 180-minute time-out; 52.60 mW
      - 1,122,687

@@ -1,6 +1,10 @@
 include = "signoff/kutno_edg.limits.toml"
 design = "design.json"
 
+# DRC's extra deck extra4 did not end within the default time-out on release 1.1's layout
+# (over 180 minutes in the clean runs of release 1.1), so every time-out is tripled.
+patience = 3
+
 # The flow's build folder; make signoff uses the default
 [vars]
 build = "build/kutno_edg"

@@ -48,7 +48,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Routing, antennas, grid, macros | sign-off | passed | release 1.1 record |
 | Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 27 of 30 and 18 of 20 in control logic on the default draw | release 1.1 record |
 | LVS | no violation | passed (10 of 10 items) | release 1.1 record |
-| DRC | no violation | passed (3 of 3 items) with the main rules in the release run; the kit's extra rules, in the full runs of both clean runs, had not ended when this was written; density not checked by sign-off | release 1.1 record |
+| DRC | no violation | passed (3 of 3 items) with the main rules in the release run; with the kit's extra rules, every deck but extra4 ended with no marker, and extra4 ran past sign-off's 180-minute time-out (open); density not checked by sign-off | release 1.1 record |
 
 ## Verification
 
@@ -111,9 +111,9 @@ A stage reruns when the content of its inputs changes.
 ## Release 1.1
 
 Release 1.1 is commit 90d638a, and the release 1.1 record in `runs/` gives its runs.
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit built the layout in 1 hour 43 minutes, and every check of sign-off's full run on it passed but DRC with the kit's extra rules, which had not ended when this was written; the own checks and the views follow that run in `make signoff`.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit built the layout in 1 hour 43 minutes, and every check of sign-off's full run on it passed but DRC with the kit's extra rules, whose deck extra4 runs past sign-off's time-out (open list below); the own checks and the views follow that run in `make signoff`.
 On the same layout, in the same checkout, sign-off's record groups with `--record` passed and `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS.
-A second clean run, of commit 04dc0ff, whose flow is the same file for file, wrote the same database at every stage, and on its layout every own check passed and the views were built and compared; its sign-off full run had passed every check but DRC, whose extra decks were still running.
+A second clean run, of commit 04dc0ff, whose flow is the same file for file, wrote the same database at every stage, and on its layout every own check passed and the views were built and compared; its sign-off full run passed every check but DRC, where extra4 timed out, and `record`, which compared with release 1.0's figures since that checkout's `runs/signoff.csv` was not yet renewed.
 Both ran in checkouts whose paths have 12 characters.
 
 | Hand-off file, in `build/kutno_edg/views/` | What it holds |
@@ -147,7 +147,7 @@ Its RTL differs from release 1.0's in one change, register clock gates (commit 1
 
 Open after release 1.1:
 
-- DRC with the kit's extra rules on release 1.1's layout: sign-off's full runs in both clean runs had passed every other check, and every deck but extra4 had ended with no marker, when this was written. The release run, which leaves those rules out for a block of over 10,000 cells, passed DRC with the main rules. Run A's own checks, which follow its sign-off run, had not run; run B's passed on the same database.
+- `make signoff` of the release commit does not end with SIGNOFF PASS. In its full run, sign-off runs DRC with the kit's extra rules too (the release run leaves them out for a block of over 10,000 cells), and their deck extra4 had not ended after sign-off's time-out of 180 minutes. In run B that made `drc` an error, with every other deck ended and holding no marker; run A's had not reached the time-out when this was written, and its own checks, which follow its sign-off run, had not run. Sign-off's configuration now triples every time-out (`patience = 3`, commit after the release), and a `make signoff` with it has not been run.
 - The known fault above: an `APPLY` written while a line from before a disabling apply is still in flight loads that line's bank. It needs an RTL change and a new layout.
 - The clock's skew at the slow corner is 0.664 ns over 10,021 registers on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 253.8 ps of slew at the slow corner, over the plan's own bound of 200 ps. Its driver, the root buffer of the register file's transfer tree (an sg13g2_buf_4), drives 148 fF to two branches 105 and 190 um away. Every register clock pin is within 150 ps at the slow corner (144.8 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
