@@ -483,6 +483,6 @@ Run B's full run then ended with two misses:
 
 The deck that did not end is extra4 of the kit's extra rules; every other deck had ended, extra0 after 1 hour 56 minutes, and their marker files, read here, hold no marker.
 The record miss is the comparison with release 1.0's figures, which that checkout's ``runs/signoff.csv`` still held, since the record was renewed in run A's checkout.
-Run A's full run was running extra4 at the same point, 2 hours 30 minutes in, when this was written, so its ``make signoff`` will end the same way, and its own checks, which follow the sign-off run, had not run.
+Run A's full run was running extra4 at the same point, 2 hours 30 minutes in, when this was written, so its ``make signoff`` is expected to end the same way, and its own checks, which follow the sign-off run, had not run.
 The release run leaves the extra rules out for a block of over 10,000 cells, so it does not depend on them; the full run does, and release 1.0's layout had passed them within the time-out.
 Sign-off's configuration now triples every time-out (``patience = 3``, committed after the release), and a ``make signoff`` with it has not been run.
