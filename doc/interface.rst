@@ -6,9 +6,9 @@ This document gives everything that can be seen at the ports and in the register
 The reference model in ``model/`` implements the processing rules below and is the bit-exact reference for records.
 
 ``STRANDS`` is a parameter of the package ``edg_pkg``.
-It is 4 in this release, and the values 2 to 6 are supported.
+It is 2 in this release, and the values 2 to 6 are supported.
 ``EDGES_PER_LINE`` is ``4 * STRANDS``.
-All numbers below that depend on it are given for ``STRANDS = 4`` in brackets.
+All numbers below that depend on it are given for ``STRANDS = 2`` in brackets.
 
 Ports
 -----
@@ -141,6 +141,7 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous to each other.
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain.
 Both clocks must run while a reset is held.
+``pclk`` may stop between transfers, but not while a reset is held.
 The minimum low time of ``rst_n`` is 200 ns (24 ``clk`` cycles), and of ``presetn`` 200 ns (10 ``pclk`` cycles).
 The APB side sees the state of ``rst_n`` through its own two-stage synchronizer, so a pulse of ``rst_n`` at its minimum length is seen in both domains.
 
@@ -194,9 +195,10 @@ At the first beat of a line the lane decides whether the line is processed.
 * If it is 1, the line gets the camera's next line number (16 bits, from 0 after reset, wrapping).
   It is processed unless two earlier lines of the same camera are still in flight, in which case it is dropped whole.
   A line is in flight from its first beat until its record has been queued or dropped at the record output.
-  A dropped line is counted in ``LINES_DROPPED`` and flagged in that camera's next queued record.
+  Only a processed line is in flight.
+  A dropped line is counted in ``LINES_DROPPED`` and flagged in the record of the camera's next processed line, or in its next queued record when that one is dropped at the output.
 
-In normal operation a line's record is built about 30 cycles after its last beat, so no line is dropped.
+A line's record is queued or dropped no earlier than 31 ``clk`` cycles after its last beat is accepted, so full lines are never dropped.
 The limit only acts when a receiver sends many short lines, and it keeps such a camera from filling the shared queues.
 
 Processing
@@ -228,7 +230,7 @@ Edges
 
 With the line's threshold T (15 bits), there is a rising edge at n if g[n] > 0, g[n] >= T, g[n] > g[n-1] and g[n] >= g[n+1], and a falling edge at n if the same holds for -g, for 3 <= n <= L - 4.
 Edges are taken in pixel order.
-The first ``EDGES_PER_LINE`` [16] edges of a line are kept, and the line's edge count counts all of them.
+The first ``EDGES_PER_LINE`` [8] edges of a line are kept, and the line's edge count counts all of them.
 
 Sub-pixel fit
 ~~~~~~~~~~~~~
@@ -267,7 +269,7 @@ The shadow count of a line counts every shadow closed in it.
 Tracking
 ~~~~~~~~
 
-Each camera has ``STRANDS`` [4] slots, each empty or holding a track with the centre of its last line.
+Each camera has ``STRANDS`` [2] slots, each empty or holding a track with the centre of its last line.
 For a line that is not a line error:
 
 1. Shadows are taken in pixel order. Each is matched to the nearest track of the previous line that no earlier shadow of this line has claimed and whose centre lies within the gate, |m - centre| <= GATE (GATE unsigned, 18 bits). On equal distances the lowest slot wins. A matched shadow claims that track and keeps its slot.
@@ -285,7 +287,7 @@ The header's lost-slot mask is 1000 (binary), and the beat of slot 3 says new.
 Record stream
 -------------
 
-Every processed line that is not dropped at the input gives one record of 1 + ``STRANDS`` [5] beats: a header, then one beat for each slot, slot 0 first.
+Every processed line that is not dropped at the input gives one record of 1 + ``STRANDS`` [3] beats: a header, then one beat for each slot, slot 0 first.
 ``rec_tlast`` marks the last beat.
 Records of one camera leave in line order.
 Records of different cameras can leave in either order when their lines end within a few cycles of each other.
@@ -315,7 +317,7 @@ A record is never interleaved with another.
    * - [7:5]
      - 0
    * - [4]
-     - lines dropped: a line of this camera was dropped at the input since its previous queued record
+     - lines dropped: a line of this camera was dropped at the input between the line of its previous queued record and this line
    * - [3]
      - record dropped: a record of this camera was dropped at the output since its previous queued record
    * - [2]
@@ -347,7 +349,7 @@ A record is never interleaved with another.
 
 The header marker 0xA5 never occurs in the top byte of a slot beat, so software can find the next record start after a cut record.
 
-Ahead of the output is a record queue of four whole records, 4 * (1 + ``STRANDS``) [20] beats, and a two-entry output buffer.
+Ahead of the output is a record queue of four whole records, 4 * (1 + ``STRANDS``) [12] beats, and a two-entry output buffer.
 When the tracking unit finishes a line, its record is queued if the record queue has room for the whole record, and is otherwise dropped whole, counted in ``RECORDS_DROPPED`` and flagged in that camera's next queued record.
 With ``rec_tready`` held high no record is ever dropped, even when all three cameras end a line in the same cycle while one camera sends a short line in every cycle.
 The queue holds four records because such a camera can have two records built within two cycles, just when the other two cameras end their lines.
@@ -383,7 +385,7 @@ Bits [1:0] of the address are ignored, and bits not listed read as 0 and are ign
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x00141004
+     - 0x000C0802
      - [3:0] ``STRANDS``, [15:8] ``EDGES_PER_LINE``, [23:16] record queue depth in beats
    * - 0x008
      - ``STATUS``
@@ -493,6 +495,7 @@ Camera N has its registers at 0x100 + 0x40 N.
      - [15:0] shadows that took no slot, saturating
 
 Counters are cleared only by ``rst_n``.
+A counter shows a line's events at the latest two ``clk`` cycles after the line's record is queued or dropped, and a line dropped at the input three cycles after its first beat.
 A staged register reads back its staged value, whether or not it has been applied.
 
 Settings and apply
@@ -523,6 +526,8 @@ Table access
 * A read of ``TABLE_DATA_HI`` returns the held bits and increments ``TABLE_ADDR`` (modulo 512).
 * A write of ``TABLE_DATA_LO`` holds the value.
 * A write of ``TABLE_DATA_HI`` writes the word {written value, held value} at ``TABLE_ADDR`` and increments ``TABLE_ADDR``.
+
+Reads and writes keep separate held halves.
 
 An access to ``TABLE_DATA_LO`` or ``TABLE_DATA_HI`` is allowed only while the selected lane's staged and active enables are both 0 and the lane has no line in flight.
 Any other access to them, or one with lane 3 selected, ends with ``apb_pslverr`` and has no effect.

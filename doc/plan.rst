@@ -243,7 +243,7 @@ Lines in flight and queue sizes
 
 A line is in flight from its first beat until its record has been queued or dropped at the record output.
 A line that starts while two lines of its camera are in flight is dropped whole at its first beat.
-It still takes a line number, is counted in ``LINES_DROPPED`` and is flagged in the camera's next queued record.
+It still takes a line number, is counted in ``LINES_DROPPED`` and is flagged in the record of the camera's next processed line, or in its next queued record when that one is dropped at the output.
 
 With full lines this never happens.
 A record is queued about 30 cycles after its line's last beat (see Latency), while the line after next starts at least 2,048 beats later.
@@ -1075,7 +1075,7 @@ Every gate has ``scan_en`` on its test enable, and no register changes its name 
      - 0.3%
 
 The shares come from an RTL run of the workload.
-The event counters and ``LINE_NUMBER`` count events that come from across the block (the camera interfaces and the record queue), so each takes its event through a register of its own and counts one cycle after it, which the interface specification leaves open.
+The event counters and ``LINE_NUMBER`` count events that come from across the block (the camera interfaces and the record queue), so each takes its event through a register of its own and counts one cycle after it.
 The record stream's output buffer is left alone, because its registers are port registers on their own clock branch.
 On the workload activity and per-instance power of a release 1.0 layout these registers drew 16.3 mW, 9.9 mW of their own and 6.4 mW in the clock buffers that drive them directly, and weighting that by the share of cycles in which each gate is open gave an estimate of about 16 mW less.
 The estimate overlaps the clock tree's own saving, since the leaf buffers of these registers are part of both.
