@@ -544,6 +544,8 @@ A transfer ends with ``apb_pslverr`` and has no effect when it
 * reaches ``TABLE_DATA_LO`` or ``TABLE_DATA_HI`` against the rule above,
 * meets the core in reset.
 
+A ``TABLE_DATA_HI`` write that ends with ``apb_pslverr`` because ``rst_n`` fell during it may have written its word or not, and never writes another word or other data.
+
 A write of ``APPLY`` with bit 0 low is accepted and has no effect.
 
 Where requests meet

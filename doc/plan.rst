@@ -187,7 +187,8 @@ The two clocks are asynchronous.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Each is asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain, and a third ``reset_sync`` lets the APB side see the core's reset.
 The core's release reaches its registers through a buffered tree that the flow builds (section Reset tree).
-Every register has an asynchronous reset, except the held bundles of the crossing described below.
+Every register has an asynchronous reset, except the held bundles of the crossing described below and the registers that drive an SRAM's address, write select and data pins.
+Those take no reset, so that the SRAM's enable alone decides whether a reset that lands during a table write writes a word, and never another address or other data.
 The effect of each reset and its minimum length are given in the interface specification (section Clocks and resets).
 
 Sign-off knows two modes.
@@ -220,7 +221,8 @@ Settings banks
 Each camera has a staged set (``ENABLE``, ``THRESHOLD``, ``GATE`` and ``C0`` to ``C3``) written over APB, two active banks of threshold, gate and coefficients, a current-bank bit and the active enable.
 Writing 1 to ``APPLY`` makes the staged set pending.
 The set is applied in the first cycle in which the camera has no line in flight, or at the first beat of a line while fewer than two of its lines are in flight.
-Applying copies the staged values into the bank that is not current, makes that bank current and loads the active enable.
+Applying copies the staged values into the bank that no line in flight uses, makes that bank current and loads the active enable.
+That is the bank that is not current, except after a disabling apply at a line start, where the one line left in flight is still on the old bank and the current one is free, so the next set goes into the current bank.
 
 A line takes the current bank at its first beat, including a bank applied at that beat, and carries the bank bit with every pixel, edge and token.
 The peak stage reads the threshold, every Horner step reads its coefficient and the tracking unit reads the gate, each from the line's own bank.
@@ -424,7 +426,8 @@ RTL freeze
 
 The RTL was frozen at commit a13120c.
 From there on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
-Release 1.1 changed it once, at commit 1ccc9d7, for the register clock gates that sign-off's power report asked for (section Clock tree and gating), which is the last commit that changed ``rtl/``.
+Release 1.1 changed it once, at commit 1ccc9d7, for the register clock gates that sign-off's power report asked for (section Clock tree and gating).
+Release 1.2 repairs four faults that tests found in release 1.1's RTL, and opens every clock gate during reset (sections Settings banks, Clocks and resets, and Clock gates).
 The figures of the RTL of release 1.0, from the full sign-off run recorded in the runs, and of release 1.1's RTL, from its synthesis and floorplan stages:
 
 .. list-table::
@@ -1030,6 +1033,7 @@ A lane's gate is open while its active enable or the enable about to be applied 
 A lane that is switched off therefore drains its last line and token before its clock stops.
 The camera interface stays on the free clock, apart from its line numbers (below), so that a lane that is off still sees line boundaries.
 The test enable of every gate is ``scan_en``.
+Every gate is also open while ``rst_n`` is asserted, so that the registers behind it take their reset value at a clock edge as well. A simulation that starts with the reset synchronizer already asserted gives the asynchronous clears no edge, and registers behind a closed gate would keep their start values.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,14 +1,18 @@
 // Latch-based clock gate with scan test enable
 module clock_gate (
   input  logic clk,
+  input  logic reset_n,
   input  logic enable,
   input  logic test_enable,
   output logic gated_clk
 );
 
+  // The gate is open while the reset is asserted, so the registers behind it also take their reset value at a
+  // clock edge. A simulation that starts with the reset synchronizer already asserted gives their
+  // asynchronous clear no edge, and a closed gate would leave them at their start values.
   sg13g2_slgcp_1 u_cell (
     .CLK(clk),
-    .GATE(enable),
+    .GATE(enable | !reset_n),
     .SCE(test_enable),
     .GCLK(gated_clk)
   );

@@ -62,6 +62,7 @@ module edg_cal
 
   clock_gate u_pipeline_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(pipeline_enable),
     .test_enable(scan_en),
     .gated_clk(pipeline_clk)

@@ -183,6 +183,7 @@ module edg_camif
 
   clock_gate u_number_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(number_event),
     .test_enable(scan_en),
     .gated_clk(number_clk)

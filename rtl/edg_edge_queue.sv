@@ -38,6 +38,7 @@ module edg_edge_queue
 
     clock_gate u_gate (
       .clk(clk),
+      .reset_n(rst_n),
       .enable(load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -81,6 +82,7 @@ module edg_edge_queue
 
   clock_gate u_head_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(in_valid | (stored != '0)),
     .test_enable(scan_en),
     .gated_clk(head_clk)

@@ -33,14 +33,18 @@ module edg_ffc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
-      sram_write <= 1'b0;
-      sram_address <= '0;
     end else begin
       sram_enable <= table_select | read_request;
-      sram_write <= table_select & table_write;
-      sram_address <= table_select ? table_address : beat_index[10:2];
       assert (!(table_select && beat_valid));
     end
+  end
+
+  // The write select and address have no reset, so that only the enable decides whether the macro writes.
+  // An rst_n assertion reaches registers at different times, and a cleared address bit under a live enable
+  // would write the wrong word.
+  always_ff @(posedge clk) begin
+    sram_write <= table_select & table_write;
+    sram_address <= table_select ? table_address : beat_index[10:2];
   end
 
   sram_512x64 u_table (

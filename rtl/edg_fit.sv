@@ -41,6 +41,7 @@ module edg_fit
 
   clock_gate u_pipeline_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(pipeline_enable),
     .test_enable(scan_en),
     .gated_clk(pipeline_clk)

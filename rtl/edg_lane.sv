@@ -101,21 +101,19 @@ module edg_lane
   end
 
   // Write data for both taps, held until the SRAM has taken it
+  // It drives the SRAM data pins and has no reset, like the SRAM address and write select.
   assign table_data_load = table_request & table_write;
 
   clock_gate u_table_data_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(table_data_load),
     .test_enable(scan_en),
     .gated_clk(table_data_clk)
   );
 
-  always_ff @(posedge table_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_data <= '0;
-    end else begin
-      table_data <= table_write_data;
-    end
+  always_ff @(posedge table_data_clk) begin
+    table_data <= table_write_data;
   end
 
   // Datapath clock gate
@@ -127,6 +125,7 @@ module edg_lane
 
   clock_gate u_datapath_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(datapath_enable),
     .test_enable(scan_en),
     .gated_clk(datapath_clk)

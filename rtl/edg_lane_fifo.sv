@@ -54,6 +54,7 @@ module edg_lane_fifo #(
 
     clock_gate u_gate (
       .clk(clk),
+      .reset_n(rst_n),
       .enable(load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)

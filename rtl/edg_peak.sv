@@ -2,6 +2,7 @@
 // The first stage compares the window against the line's threshold and its neighbours, and forms the fit's
 // numerator g[n+1] - g[n-1] and denominator 2g[n] - g[n-1] - g[n+1] for both candidates. The second counts the
 // line's edges and passes the first EDGES_PER_LINE in pixel order, then the line's token and edge count.
+// A token that follows two kept edges or another waiting token waits one cycle, with its own bank.
 module edg_peak
   import edg_pkg::*;
 (
@@ -139,19 +140,25 @@ module edg_peak
   assign keep[1] = edge_found[1] & (edges_between < 12'(EDGES_PER_LINE));
 
   // A token behind two kept edges waits one cycle, so the queue takes at most two entries a cycle.
-  // The cycle after a line's last beat carries no edge, because a line's first three beats never do.
+  // The next cycle carries no edge, because a line's first three beats never do, but it can carry the token
+  // of a one-beat line. That token then waits in turn, with its own bank, so a run of one-beat lines moves
+  // one token a cycle and each token stays one cycle late until the run ends.
   logic [1:0] kept;
   logic       token;
   logic       token_waiting;
+  logic       waiting_bank;
+  logic       token_delayed;
 
   assign kept = {1'b0, keep[0]} + {1'b0, keep[1]};
   assign token = found_valid & found_end;
+  assign token_delayed = token & ((kept == 2'd2) | token_waiting);
 
   // Edges in pixel order, the first kept one in front
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_edges <= '0;
       token_waiting <= 1'b0;
+      waiting_bank <= 1'b0;
       push_edges <= '0;
       push_token <= 1'b0;
       push_bank <= 1'b0;
@@ -170,12 +177,13 @@ module edg_peak
       if (found_valid) begin
         line_edges <= edges_total;
       end
-      token_waiting <= token & (kept == 2'd2);
-      push_edges <= kept;
-      push_token <= (token & (kept != 2'd2)) | token_waiting;
-      if (!token_waiting) begin
-        push_bank <= found_bank;
+      token_waiting <= token_delayed;
+      if (token_delayed) begin
+        waiting_bank <= found_bank;
       end
+      push_edges <= kept;
+      push_token <= (token & !token_delayed) | token_waiting;
+      push_bank <= token_waiting ? waiting_bank : found_bank;
       if (keep[0]) begin
         first_center <= found_center;
         first_rising <= found_rising[0];

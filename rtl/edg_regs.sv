@@ -1,7 +1,8 @@
 // Register file on clk and the core half of the APB crossing.
 // A synchronized request loads the bundle into a command register, the access is decoded in the
 // next cycle, and the read data and error are held for the APB side before the acknowledge rises.
-// A table read waits for the lane's word register. The acknowledge falls once the request has.
+// A table read waits for the lane's word register, and a table write until the SRAM has written the word.
+// The acknowledge falls once the request has.
 module edg_regs
   import edg_pkg::*;
 (
@@ -54,6 +55,11 @@ module edg_regs
   // We take it one cycle later.
   localparam logic [2:0] TABLE_READ_WAIT = 3'd5;
 
+  // The SRAM writes at the second edge after the request, and the acknowledge rises two cycles later. That is
+  // longer than the 8.6 ns an rst_n assertion can take to reach every register, so an assertion that cancels
+  // the write also clears the sequence before the acknowledge.
+  localparam logic [2:0] TABLE_WRITE_WAIT = 3'd3;
+
   // Request from the APB side
   logic request;
 
@@ -84,6 +90,7 @@ module edg_regs
 
   clock_gate u_transfer_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(request || state != IDLE),
     .test_enable(scan_en),
     .gated_clk(transfer_clk)
@@ -271,7 +278,7 @@ module edg_regs
 
   assign table_write_data = {command_data, table_low_hold};
 
-  // Table read wait
+  // Table access wait
   logic [2:0] table_wait;
 
   always_ff @(posedge transfer_clk or negedge rst_n) begin
@@ -279,6 +286,8 @@ module edg_regs
       table_wait <= '0;
     end else if (table_read_low) begin
       table_wait <= TABLE_READ_WAIT;
+    end else if (table_write_high) begin
+      table_wait <= TABLE_WRITE_WAIT;
     end else if (table_wait != 3'd0) begin
       table_wait <= table_wait - 3'd1;
     end
@@ -318,10 +327,12 @@ module edg_regs
   end
 
   // Table word for the low-half read
+  logic        table_done;
   logic        table_read_done;
   logic [63:0] table_word;
 
-  assign table_read_done = state == TABLE_WAIT && table_wait == 3'd0;
+  assign table_done = state == TABLE_WAIT && table_wait == 3'd0;
+  assign table_read_done = table_done && !command_write;
 
   always_comb begin
     case (table_lane)
@@ -352,7 +363,7 @@ module edg_regs
           end
         end
         ACCESS: begin
-          if (table_read_low) begin
+          if (table_issue) begin
             state <= TABLE_WAIT;
           end else begin
             state <= ACKNOWLEDGED;
@@ -360,7 +371,7 @@ module edg_regs
           end
         end
         TABLE_WAIT: begin
-          if (table_read_done) begin
+          if (table_done) begin
             state <= ACKNOWLEDGED;
             cross_acknowledge <= 1'b1;
           end

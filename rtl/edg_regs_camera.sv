@@ -69,6 +69,7 @@ module edg_regs_camera
 
   clock_gate u_staged_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(accepted && staged_register),
     .test_enable(scan_en),
     .gated_clk(staged_clk)
@@ -93,16 +94,22 @@ module edg_regs_camera
   end
 
   // Apply
+  // The set goes into the bank that no line in flight uses. That is the bank that is not current, except
+  // after a disabling apply at a line start, when the one line left in flight is still on the old bank and
+  // the current one is free.
   logic current;
   logic room;
   logic apply;
   logic apply_request;
+  logic newest_bank;
+  logic target;
 
   assign room = lines_in_flight < 2'd2;
   assign apply = pending && (lines_in_flight == 2'd0 || (line_start && room));
   assign apply_request = accepted && index == APPLY && write_data[0];
+  assign target = (lines_in_flight == 2'd1) ? !newest_bank : !current;
   assign enable_now = (pending && room) ? staged_enable : active_enable;
-  assign bank_now = (pending && room) ? !current : current;
+  assign bank_now = (pending && room) ? target : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,10 +118,20 @@ module edg_regs_camera
       active_enable <= 1'b0;
     end else if (apply) begin
       pending <= 1'b0;
-      current <= !current;
+      current <= target;
       active_enable <= staged_enable;
     end else if (apply_request) begin
       pending <= 1'b1;
+    end
+  end
+
+  // Bank of the newest processed line
+  // Lines leave in order, so with one line in flight it is this one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_bank <= 1'b0;
+    end else if (line_start && enable_now && room) begin
+      newest_bank <= bank_now;
     end
   end
 
@@ -127,10 +144,11 @@ module edg_regs_camera
     logic      bank_clk;
     settings_t value;
 
-    assign load = pending && room && current != bank[0];
+    assign load = pending && room && target == bank[0];
 
     clock_gate u_gate (
       .clk(clk),
+      .reset_n(rst_n),
       .enable(load),
       .test_enable(scan_en),
       .gated_clk(bank_clk)
@@ -164,6 +182,7 @@ module edg_regs_camera
 
   clock_gate u_number_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(number_event),
     .test_enable(scan_en),
     .gated_clk(number_clk)

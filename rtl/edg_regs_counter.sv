@@ -26,6 +26,7 @@ module edg_regs_counter (
 
   clock_gate u_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(step != 4'd0),
     .test_enable(scan_en),
     .gated_clk(count_clk)

@@ -61,6 +61,7 @@ module edg_track
 
     clock_gate u_position_gate (
       .clk(clk),
+      .reset_n(rst_n),
       .enable(selected && !in_item.token && !in_item.rising),
       .test_enable(scan_en),
       .gated_clk(position_clk)
@@ -106,6 +107,7 @@ module edg_track
 
   clock_gate u_pair_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(close_shadow),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
@@ -165,6 +167,7 @@ module edg_track
 
   clock_gate u_match_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(pair_shadow),
     .test_enable(scan_en),
     .gated_clk(match_clk)
@@ -301,6 +304,7 @@ module edg_track
 
     clock_gate u_table_gate (
       .clk(clk),
+      .reset_n(rst_n),
       .enable(table_enable),
       .test_enable(scan_en),
       .gated_clk(table_clk)
@@ -380,6 +384,7 @@ module edg_track
 
   clock_gate u_record_gate (
     .clk(clk),
+    .reset_n(rst_n),
     .enable(match_token),
     .test_enable(scan_en),
     .gated_clk(record_clk)

@@ -41,26 +41,14 @@ bad() {
   "$@" > build/tests/last_bad.log 2>&1
 }
 
-# A test that the RTL fails, listed as a miss in the README: it is run every time, and the suite
-# fails if it stops failing in the listed way, so that the list is kept up to date
-misses=()
-listed_miss() {
-  local name=$1 expected=$2
-  shift 2
-  local log=build/tests/$name.log
-  if "$@" > "$log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name: the listed miss passed, so the README's list is out of date"
-  elif grep -q -- "$expected" "$log"; then
-    misses+=("$name")
-    echo "MISS  $name (listed in the README): $(grep -m 1 -- "$expected" "$log")"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name: failed without '$expected', last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
-  fi
+# A copy of rtl/ in build/tests/NAME/rtl with one fault put back: faulty_rtl NAME SED FILE CHECK
+faulty_rtl() {
+  local copy=build/tests/$1
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  sed -i "$2" "$copy/rtl/$3"
+  grep -q -- "$4" "$copy/rtl/$3" || { echo "the fault was not applied"; return 1; }
 }
 
 # Sign-off groups that need only the sources
@@ -116,13 +104,9 @@ step slice_paths_bad must_fail "set_multicycle_path at .* names the slice regist
 # The candidate queue's unit test, and the same test with bank 0 freeing its head one read late
 step cand_queue tests/cand_queue/run.sh build/tests/cand_queue rtl
 cand_queue_bad() {
-  local copy=build/tests/cand_queue_bad
-  rm -rf "$copy"
-  mkdir -p "$copy"
-  cp -r rtl "$copy/rtl"
-  sed -i "s/(read_bank == 1'(bank))/((bank == 0) ? (read_bank != 1'(bank)) : (read_bank == 1'(bank)))/" "$copy/rtl/edg_cand_queue.sv"
-  grep -q "read_bank != 1'(bank)" "$copy/rtl/edg_cand_queue.sv" || { echo "the fault was not applied"; return 1; }
-  tests/cand_queue/run.sh "$copy/work" "$copy/rtl"
+  faulty_rtl cand_queue_bad "s/(read_bank == 1'(bank))/((bank == 0) ? (read_bank != 1'(bank)) : (read_bank == 1'(bank)))/" \
+    edg_cand_queue.sv "read_bank != 1'(bank)" || return 1
+  tests/cand_queue/run.sh build/tests/cand_queue_bad/work build/tests/cand_queue_bad/rtl
 }
 step cand_queue_bad must_fail "CAND QUEUE FAIL: .*Assertion failed" bad cand_queue_bad
 
@@ -130,13 +114,8 @@ step cand_queue_bad must_fail "CAND QUEUE FAIL: .*Assertion failed" bad cand_que
 # and with the shadow counter's gate closed for a step of 8
 step regs tests/regs/run.sh build/tests/regs rtl
 regs_bad() {
-  local copy=build/tests/regs_$1_bad
-  rm -rf "$copy"
-  mkdir -p "$copy"
-  cp -r rtl "$copy/rtl"
-  sed -i "$2" "$copy/rtl/$3"
-  grep -q -- "$4" "$copy/rtl/$3" || { echo "the fault was not applied"; return 1; }
-  tests/regs/run.sh "$copy/work" "$copy/rtl" "${@:5}"
+  faulty_rtl "regs_$1_bad" "$2" "$3" "$4" || return 1
+  tests/regs/run.sh "build/tests/regs_$1_bad/work" "build/tests/regs_$1_bad/rtl" "${@:5}"
 }
 step regs_c3_bad must_fail "REGS FAIL: .*C3 read" bad regs_bad c3 \
   "s/^\( *\)end else if (accepted) begin$/&\n\1  staged.c3 <= write_data[17:0];/" edg_regs_camera.sv \
@@ -144,9 +123,34 @@ step regs_c3_bad must_fail "REGS FAIL: .*C3 read" bad regs_bad c3 \
 step regs_step_bad must_fail "REGS FAIL: .*SHADOW_OVERFLOWS read" bad regs_bad step \
   "s/\.enable(step != 4'd0)/.enable({~step[3], step[2:0]} != 4'd0)/" edg_regs_counter.sv "~step\[3\]" +cases=c
 
-# A second apply while a line from before a disabling apply is still in flight: the RTL loads
-# that line's bank under it
-listed_miss regs_old_bank "REGS FAIL: case old bank" tests/regs/run.sh build/tests/regs_old_bank rtl +cases=d
+# Line ends on every camera, where a line's last beat completes two kept edges and a one-beat line follows
+# at once, then table writes with rst_n falling at each moment of the TABLE_DATA_HI transfer. Both runs
+# share one build.
+step top_lines tests/top/run.sh build/tests/top rtl +test=lines
+step top_table_reset tests/top/run.sh build/tests/top rtl +test=table_reset +seed=1
+
+# The same runs with a token that waits behind two edges but not behind another token, and with a table
+# write acknowledged before the SRAM has taken it
+top_bad() {
+  faulty_rtl "top_$1_bad" "$2" "$3" "$4" || return 1
+  tests/top/run.sh "build/tests/top_$1_bad/work" "build/tests/top_$1_bad/rtl" "${@:5}"
+}
+step top_lines_bad must_fail "TOP FAIL: lines: .*no record" bad top_bad lines \
+  "s/token & ((kept == 2'd2) | token_waiting);/token \& (kept == 2'd2);/" edg_peak.sv \
+  "token_delayed = token & (kept == 2'd2);" +test=lines
+step top_table_reset_bad must_fail "TOP FAIL: table_reset: .*ended without apb_pslverr" bad top_bad table_reset \
+  "s/^          if (table_issue) begin$/          if (table_read_low) begin/" edg_regs.sv \
+  "^          if (table_read_low) begin$" +test=table_reset +seed=1
+
+# No SRAM input but the enable may come from a register that rst_n clears, then the SRAM address
+# cleared by rst_n again
+step sram_pins python3 scripts/check_sram_pins.py --work build/tests/sram_pins
+sram_pins_bad() {
+  faulty_rtl sram_pins_bad "/^ *sram_address <= table_select/d; s/^\( *\)sram_enable <= 1'b0;/&\n\1sram_address <= '0;/; s/^\( *\)sram_enable <= table_select | read_request;/&\n\1sram_address <= table_select ? table_address : beat_index[10:2];/" \
+    edg_ffc.sv "sram_address <= '0;" || return 1
+  python3 scripts/check_sram_pins.py --rtl build/tests/sram_pins_bad/rtl --work build/tests/sram_pins_bad/work
+}
+step sram_pins_bad must_fail "FAIL .* A_ADDR from .*sram_address\[8:0\], cleared by rst_n" bad sram_pins_bad
 
 # Power by group and unit on eleven rows taken from sign-off's power table of a release 1.0
 # layout, and the same rows cut short
@@ -155,7 +159,7 @@ step power_report_bad must_fail "POWER REPORT FAIL: .*cannot parse" bad python3 
   tests/power/instances_cut.tsv
 
 echo
-echo "$passed passed, $failed failed, ${#misses[@]} listed misses${misses[*]:+ (${misses[*]})}"
+echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
   exit 1

@@ -284,9 +284,8 @@ module regs_camera_tb;
       reads++;
   endtask
 
-  // The RTL loads the bank that is not current in every cycle in which an apply is pending and fewer than two
-  // lines are in flight. A line that started before an apply at a line start which was not processed is still
-  // on that bank, so its set would change under it (case d). Case b writes APPLY only when this holds.
+  // Case b writes APPLY only while every line in flight uses the current bank. A line left on the other bank by
+  // a disabling apply at a line start that was not processed is case d.
   function automatic logic lines_on_bank_now();
     foreach (lines[k])
       if (lines[k].bank != bank_now)
@@ -407,7 +406,7 @@ module regs_camera_tb;
 
   initial begin
     if (!$value$plusargs("cases=%s", cases))
-      cases = "abc";
+      cases = "abcd";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));

@@ -78,20 +78,13 @@ Seed 2's other survivors are of the kinds in the first rows below (the lane's cl
 | C3's case match stuck at 1 in the staged set (seed 2, camera 0) | every accepted write to a staged register then also loads C3, so C3 reads back and is applied wrong whenever another staged register is written after it; the testbench writes each set in register order with C3 last. The camera registers' unit test catches it |
 | bit 3 of the shadow-overflow counter's step inverted in its clock-gate enable (seed 2, camera 2) | a step of exactly 8 is not counted, but a line leaves at most `STRANDS` shadows without a slot (2 here, 6 at most), so no step of 8 reaches the counter in the block. The unit test drives the counter's own input with every step and catches it |
 
-### Known fault: a second apply beside a line left from before a disabling apply
+### Tests of release 1.1's faults
 
-The camera registers' unit test found a fault in the RTL of releases 1.0 and 1.1, which no mutant draw covers.
-A line in flight on set A can have its bank loaded with a new set under it, against the rule that every processed line uses one set throughout (*Kutno-EDG interface*, section Settings and apply).
-It takes three steps in one camera:
-
-1. Line 0 runs on set A.
-2. A set that disables the lane is applied at line 1's first beat while line 0 is still in flight, so line 1 is not processed and one line stays in flight, on the bank that is no longer current.
-3. `APPLY` is written again while line 0 is still in flight, that is, within the 39 to 48 cycles of its tail.
-
-The bank load (`pending && room && current != bank` in `edg_regs_camera`) then copies the staged set into line 0's bank, and line 0's remaining calibration steps and its gate use the new set.
-Software that applies a set with `ENABLE` = 0 and then waits for the lane's idle bit in `STATUS` before its next apply never meets the fault, and *Kutno-EDG integration notes* (section Software start-up) now ask for that wait.
-Case `d` of the unit test shows it, and the test suite runs it as a listed miss (`regs_old_bank`), which fails the suite once the case passes.
-The fix is an RTL change (no load, and no apply at a line start, while the line in flight is on the non-current bank), which moves the whole layout, so it is left for the next release.
+Four faults of release 1.1's RTL, which the locked testbench does not reach, have tests of their own, and each test fails on that RTL.
+The top-level testbench in `tests/top/` (Verilator, with expected records from the model) ends lines whose last beat completes two kept edges and follows each at once with a one-beat line (`+test=lines`), and sweeps an `rst_n` assertion across a `TABLE_DATA_HI` write at random clock phases before reading the table back (`+test=table_reset`).
+`scripts/check_sram_pins.py` traces every SRAM input but the enable back to its registers in the RTL and fails on any register that `rst_n` clears.
+Case `d` of the camera registers' unit test applies a set beside a line left in flight from before a disabling apply.
+The test suite also runs each of these on a copy of the repaired RTL with its fault put back by `sed`.
 
 ## Tools and use
 
@@ -99,7 +92,7 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; the unit tests of the candidate queue and the camera registers, the latter's case of the known fault as a listed miss; each project check on its bad input |
+| `make test` | the test command that CI runs: `signoff` on lock, design, bench, coverage and mutants; the model tests; the flow through global placement with its own checks and `signoff run --early`; the four-state reset check; the unit tests of the candidate queue and the camera registers; the top-level tests of line ends and of table writes cut by `rst_n`; the SRAM pin check; each test and project check on its bad input |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow to each stage, in `build/kutno_edg/` |
 | `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, timing exceptions on the bit-slice registers, clock figures in each mode at the slow and fast corners), then the hand-off views and their comparison with the block; every step runs, and the target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, stand-alone SDC of each mode), then the pin table checked against the team's pin order |
@@ -148,7 +141,6 @@ Its RTL differs from release 1.0's in one change, register clock gates (commit 1
 Open after release 1.1:
 
 - `make signoff` of the release commit does not end with SIGNOFF PASS. In its full run, sign-off runs DRC with the kit's extra rules too (the release run leaves them out for a block of over 10,000 cells), and their deck extra4 had not ended after sign-off's time-out of 180 minutes. In run B that made `drc` an error, with every other deck ended and holding no marker; run A's had not reached the time-out when this was written, and its own checks, which follow its sign-off run, had not run. Sign-off's configuration now triples every time-out (`patience = 3`, commit after the release), and a `make signoff` with it has not been run.
-- The known fault above: an `APPLY` written while a line from before a disabling apply is still in flight loads that line's bank. It needs an RTL change and a new layout.
 - The clock's skew at the slow corner is 0.664 ns over 10,021 registers on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 253.8 ps of slew at the slow corner, over the plan's own bound of 200 ps. Its driver, the root buffer of the register file's transfer tree (an sg13g2_buf_4), drives 148 fF to two branches 105 and 190 um away. Every register clock pin is within 150 ps at the slow corner (144.8 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
