@@ -366,7 +366,9 @@ Registers
 ---------
 
 All registers are in the core domain and are reached over APB.
-A transfer crosses to ``clk`` and back and takes about 8 ``pclk`` cycles.
+A transfer crosses to ``clk`` and back.
+At the rated clocks it takes 6 to 8 ``pclk`` cycles, counted from its setup phase to the cycle in which ``apb_pready`` is high, both included, and a ``TABLE_DATA_LO`` read 8 to 10 and a ``TABLE_DATA_HI`` write 7 to 10.
+The longer figures apply to a transfer that starts as soon as the previous one has ended.
 Bits [1:0] of the address are ignored, and bits not listed read as 0 and are ignored on write.
 
 .. list-table:: Global registers
