@@ -110,6 +110,15 @@ cand_queue_bad() {
 }
 step cand_queue_bad must_fail "CAND QUEUE FAIL: .*Assertion failed" bad cand_queue_bad
 
+# The peak stage's unit test, and the same test with a waiting token's bank loaded only while no token waits
+step peak tests/peak/run.sh build/tests/peak rtl
+peak_bad() {
+  faulty_rtl peak_bad "s/^\( *\)if (token_delayed) begin$/\1if (!token_delayed) begin/" edg_peak.sv \
+    "^ *if (!token_delayed) begin$" || return 1
+  tests/peak/run.sh build/tests/peak_bad/work build/tests/peak_bad/rtl
+}
+step peak_bad must_fail "PEAK FAIL: .*token pushed with bank" bad peak_bad
+
 # The camera registers' unit test, then the same test with every staged write also loading C3,
 # and with the shadow counter's gate closed for a step of 8
 step regs tests/regs/run.sh build/tests/regs rtl

@@ -84,6 +84,7 @@ Four faults of release 1.1's RTL, which the locked testbench does not reach, hav
 The top-level testbench in `tests/top/` (Verilator, with expected records from the model) ends lines whose last beat completes two kept edges and follows each at once with a one-beat line (`+test=lines`), and sweeps an `rst_n` assertion across a `TABLE_DATA_HI` write at random clock phases before reading the table back (`+test=table_reset`).
 `scripts/check_sram_pins.py` traces every SRAM input but the enable back to its registers in the RTL and fails on any register that `rst_n` clears.
 Case `d` of the camera registers' unit test applies a set beside a line left in flight from before a disabling apply.
+The peak stage's unit test (`tests/peak/`) checks every edge and line-end token that the stage pushes, with its bank, over random lines that include runs of one-beat lines behind lines whose last beat keeps two edges.
 The test suite also runs each of these on a copy of the repaired RTL with its fault put back by `sed`.
 
 ## Tools and use
