@@ -54,13 +54,13 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 
 The reference model in `model/` is bit-exact at the record level and has its own tests (`make model`).
 The testbench in `tb/` compares every record with the model's and has eight runs, 8.4 s together on RTL.
-On the default draw of `signoff`, 27 of 30 mutants over all modules and 18 of 20 in control logic are caught on the RTL of release 1.1 (26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (sign-off's runs of release 1.1).
+On the default draw of `signoff`, 26 of 30 mutants over all modules and 17 of 20 in control logic are caught on the RTL of release 1.2 (27 and 18 on release 1.1's, 26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (`signoff run --only coverage,mutants` on commit b84e7d4).
 Sign-off judges the default draw.
 On seed 2 release 1.0's RTL gave 25 of 30 (83%), and release 1.1's RTL gives 23 of 30 (76.7%, `signoff run --only mutants --seed 2` on commit 90d638a), both under sign-off's 85%.
 The testbench and its cases are locked, so a survivor cannot get a new test there, and sign-off's mutation score comes from that testbench alone.
 Each survivor was read against the specification.
 The survivors of the default draw change nothing that a port or a register named by the specification shows, and one of seed 2's does, in a way that the locked testbench never exercises (C3's case match, below).
-Those survivors get unit tests of their own (Verilator, with a scoreboard against a model of the unit, in `tests/cand_queue/` and `tests/regs/`).
+Those survivors get unit tests of their own (Verilator, with a scoreboard against a model of the unit, in `tests/cand_queue/`, `tests/regs/` and `tests/peak/`).
 The candidate queue's test fills the queue to its depth of 10 and holds it there.
 The camera registers' test writes the staged set in shuffled orders, applies it beside lines in flight at changing rates, and drives every counter step from 0 to 15 and every counter to its stop at 0xFFFF.
 Each test fails on copies of the RTL with the survivor's fault made by `sed`, and the test suite runs them on those copies as bad inputs.
@@ -68,15 +68,16 @@ Seed 2's other survivors are of the kinds in the first rows below (the lane's cl
 
 | Survivor | Why no test shows it |
 |---|---|
-| lane clock gate held open (`table_window` test, `lines_in_flight` term) | the registers behind the gate take only beats without a valid flag while the lane is off, so the fault costs power alone. A probe of the gated clock, tried in a copy of the testbench, failed on hand-made versions of these three faults in lane 0 of the RTL, but sign-off's design check fails a bench that reaches inside the design (`bench/inside`), and the mutants are simulated as a flattened netlist where the probe's hierarchical name does not exist |
+| lane clock gate held open (`table_window` test, `lines_in_flight` term), and the tracking table's gate held open (release 1.2's draw, camera 1) | the registers behind the lane's gate take only beats without a valid flag while the lane is off, and the tracking table's registers load only under their own match conditions, so each fault costs power alone. A probe of the gated clock, tried in a copy of the testbench, failed on hand-made versions of these three faults in lane 0 of the RTL, but sign-off's design check fails a bench that reaches inside the design (`bench/inside`), and the mutants are simulated as a flattened netlist where the probe's hierarchical name does not exist |
 | SRAM read enable stuck high during a table write | the written word appears on the macro's output, but every use of the word register issues its own read first |
-| pipeline data registers never reset (`pipe_s4_rising`, `pipe_s4_difference`, `second_denominator`, `push_bank`) | each is loaded at every datapath clock and used only with a valid flag or push that is reset |
+| pipeline data registers never reset (`pipe_s4_rising`, `pipe_s4_difference`, `second_denominator`, `push_bank`, the fit's `pipe_s5_bank`) | each is loaded at every datapath clock and used only with a valid flag or push that is reset |
 | `entry_number` never reset | a line's entry is written one cycle after its first beat and read only when that line's token builds the record |
 | candidate queue entry 3 shift inverted | shows only with five entries in a bank, or four with a push and a pop in one cycle, which two lines in flight do not reach; the unit test catches it |
 | candidate queue entry 4 shift stuck at 0 | equivalent: entry 4 is the last of a five-entry bank, so its shift term is always 0 |
 | candidate queue pop, `read_bank == bank` inverted (release 1.1's draw, lane 1, bank 0) | bank 0 frees the head that the fit took only when bank 1's head is taken, so order is kept and bank 0 loses one entry of its five; a line gives at most nine entries at two a cycle while the fit takes one, which fills no bank, so only the capacity is lost; the unit test catches it |
 | C3's case match stuck at 1 in the staged set (seed 2, camera 0) | every accepted write to a staged register then also loads C3, so C3 reads back and is applied wrong whenever another staged register is written after it; the testbench writes each set in register order with C3 last. The camera registers' unit test catches it |
 | bit 3 of the shadow-overflow counter's step inverted in its clock-gate enable (seed 2, camera 2) | a step of exactly 8 is not counted, but a line leaves at most `STRANDS` shadows without a slot (2 here, 6 at most), so no step of 8 reaches the counter in the block. The unit test drives the counter's own input with every step and catches it |
+| waiting token's bank loaded only while no token waits (release 1.2's draw, lane 2) | a token that waits behind another waiting token goes out with the bank of the line before it, but such a line is one beat long and has no edges, so its record comes out the same (the top-level run `lines` passes on a copy with this fault). The peak stage's unit test checks the bank of every pushed token and catches it |
 
 ### Tests of release 1.1's faults
 
