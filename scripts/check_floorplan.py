@@ -246,11 +246,15 @@ def main():
 
     # Lane cells
     # A lane's registers and named cells lie in its strip, west of the SRAM rows' east edge.
+    # Before global placement a tie cell stands where the tie repair put it, beside a load that
+    # has no place yet, and only its region decides where it goes, so ties count from then on.
     astray = {}
     counted = {}
     for inst in block.getInsts():
         lane = re.match(r"g_lane\[(\d)\]\.", plain(inst.getName()))
         if not lane or inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        if args.stage == "floorplan" and re.match(r"sg13g2_tie(hi|lo)$", inst.getMaster().getName()):
             continue
         lane = int(lane.group(1))
         counted[lane] = counted.get(lane, 0) + 1
