@@ -43,16 +43,13 @@ foreach inst [$block getInsts] {
 # for the die height H, with core margins mx and my, gives
 #   1.56 H^2 - (1.8 mx + 3.0 my) H + 3 mx my = (cell area + SRAM area) / 0.52.
 # There is no power ring, so the margins only keep cells clear of the pins.
-set utilization 0.52
+# The RTL of the freeze (commit a13120c) gave 401 rows, a die of 2,461.44 x 1,538.46 um, and
+# that outline stays fixed: later RTL changes move the starting utilization instead, which the
+# floorplan check holds within a point of 52%.
 set aspect 1.6
 set margin_x [expr {24 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set usable [expr {($cell_area + $sram_area) / $utilization}]
-set quad_b [expr {1.8 * $margin_x + 3.0 * $margin_y}]
-set quad_c [expr {3.0 * $margin_x * $margin_y - $usable}]
-set height [expr {($quad_b + sqrt($quad_b * $quad_b - 4 * 1.56 * $quad_c)) / (2 * 1.56)}]
-
-set row_count [expr {round(($height - 2 * $margin_y) / $row_height)}]
+set row_count 401
 set die_height [expr {$row_count * $row_height + 2 * $margin_y}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
