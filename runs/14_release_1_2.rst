@@ -1,0 +1,114 @@
+Release 1.2
+===========
+
+Release 1.2 repairs four faults of release 1.1's RTL on a new layout.
+Every run below used 8 threads, in a fresh clone with an empty build folder and the locked limits present, unless it says otherwise.
+
+The RTL repairs
+---------------
+
+Each fault has a test that fails on release 1.1's RTL and passes on release 1.2's, and the test suite also runs each test on a copy of the new RTL with the fault put back by ``sed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.1
+     - Repair
+     - Test, and what it printed on release 1.1's RTL
+   * - A line whose last beat completes two kept edges, followed at once by a one-beat line: the peak stage's waiting token and the next line's token became one push, the one-beat line's record never came, and the lane stayed one record behind.
+     - A token also waits behind a waiting token, with a bank register of its own (``edg_peak``).
+     - ``tests/top``, ``+test=lines``: ``camera 0 line 1 (1 beats): no record, and 1 earlier lines in flight at its first beat``
+   * - A ``TABLE_DATA_HI`` write was acknowledged two cycles before the SRAM wrote the word, so an ``rst_n`` assertion in between cancelled an acknowledged write.
+     - The acknowledge waits until two cycles after the write edge (``edg_regs``).
+     - ``tests/top``, ``+test=table_reset``: ``rst_n fell 70.0 ns into the TABLE_DATA_HI write, which ended without apb_pslverr, and word 0x000 reads 0x5e52459ccad8136c (old ...)``
+   * - ``rst_n`` cleared the registers on the SRAMs' address, write select and data pins, so a skewed assertion could write another word.
+     - Those registers have no reset, and the enable alone decides a write (``edg_ffc``, ``edg_lane``).
+     - ``scripts/check_sram_pins.py``: ``24 pins driven from registers that rst_n clears``
+   * - An ``APPLY`` beside a line left in flight from before a disabling apply loaded that line's bank.
+     - A set goes into the bank that no line in flight uses (``edg_regs_camera``).
+     - ``tests/regs`` case ``d``: ``line 498 in flight on bank 1 sees threshold 3210 ...``
+
+The new RTL also opens every clock gate while ``rst_n`` is asserted.
+Sign-off's mutant run simulates the RTL from random register values, and with the repairs its run ``reset_min`` read a counter as 0xe9a9 after reset with no mutant on.
+Where the reset synchronizer starts asserted, the asynchronous clears see no edge, and a register behind a closed gate keeps its start value; release 1.1 passed only by its draw of start values, and its ``reset_min`` run fails the same way at other simulator seeds.
+With the gates open in reset those registers also reset at a clock edge, and every run passes again.
+
+First clean run, commit 83baaf6
+-------------------------------
+
+The first ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` stopped in the clock stage:
+
+.. code-block:: text
+
+   Error: cts.tcl, 10 reset: g_lane[0].u_lane.g_tap[1].u_ffc.read_word[48]_reg/RESET_B sits behind an odd number of inverters
+
+The gates' enables took the reset inverted (``enable | !reset_n``), and synthesis then built the ``test_mode`` bypass as an a21oi that gives the active-high reset, with an inverter ahead of every flip-flop's reset pin.
+The reset tree is built of buffers only, so its script stops there.
+The OR is now an sg13g2_nand2b_1 inside ``clock_gate`` (commit b84e7d4), synthesis again builds the bypass from an inverter and an o21ai, and that net drives every reset pin and the 138 gates.
+
+CI on that commit then failed ``flow_placed``: on the floorplan database 84 tie cells of lanes 0 and 1 lay outside their strips.
+The SRAM data registers now have a tiehi on their reset pins, and the tie repair puts a tie beside its load, which has no place before global placement.
+The floorplan check now counts tie cells in the lane rule from global placement on (commit f39fd9c), where every lane cell of this run lay in its strip.
+
+Second clean run, commit b84e7d4: the outline
+---------------------------------------------
+
+The second ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` built a layout of 61,169 cells that met timing on the flow's figures (setup +0.239 ns, hold +0.051 ns), and its sign-off run had passed every check that had ended when it was stopped (26 of them, among them slack, electrical, clocks, gatesim and power).
+Its die was 2,467.68 x 1,542.24 um, 3,805,753 um2, over the specification's outline of 3,786,827 um2:
+
+.. code-block:: text
+
+   floorplan: die 2467.68 x 1542.24 um, core 2444.64 x 1519.56 um, keep-out 308.64 x 309.96 um (a fifth of the height is 308.45)
+   floorplan: cells 980692 um2, SRAMs 900614 um2, utilization 51.9% of the core less the keep-out, 50.6% of the whole core
+
+The floorplan sized the die from the synthesized cell area at 52% utilization.
+The repaired RTL adds a tie cell for each SRAM pin register and a NAND cell at each of the 138 clock gates, 2,077 um2 in all, and the height rounded up to 402 rows.
+The outline was fixed at RTL freeze, so the floorplan now keeps that RTL's 401 rows (commit bbb8690), and the starting utilization moves instead: 52.1% for this RTL, within the floorplan check's point either side of 52%.
+The run was stopped, and the layout below is a new clean run.
+
+Release run, commit bbb8690
+---------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of commit bbb8690 built the layout in 1 hour 22 minutes, with these figures on the flow's own parasitics (``_before`` is the next stage's extraction of the one before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS, slow (ns)
+     - Hold WNS, fast (ns)
+   * - ``2_floorplan`` (die 2,461.44 x 1,538.46 um, 52.1% starting utilization)
+     - 48,739
+     - -
+     - -
+   * - ``3_place``
+     - 57,092
+     - -0.052
+     - -0.252
+   * - ``4_cts``
+     - 59,861
+     - +0.048
+     - +0.048
+   * - ``5_route``
+     - 60,687
+     - -0.560
+     - -0.051
+   * - ``5_2_route_repair``, extracted before and after
+     - 61,076
+     - -1.105, +0.072
+     - -0.050, +0.050
+   * - ``5_3_eco``, extracted before and after
+     - 61,103
+     - +0.033, +0.246
+     - +0.041, +0.050
+   * - ``5_4_eco``, extracted before and after
+     - 61,106
+     - +0.193, +0.321
+     - +0.048, +0.050
+   * - ECO rounds, extracted before the first, and ``6_final``
+     - 61,106
+     - +0.273
+     - +0.050
+
+The ECO rounds found nothing to mend, so the final database is the ``5_4_eco`` one (c890c1347b1c).

@@ -10,13 +10,11 @@ Configuration and table loads come in over APB on their own clock.
 
 ## Targets and results
 
-The design is **signed off** at release 1.1, commit 90d638a (release 1.1 record).
-A clean `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of the commit built the layout, and `signoff run signoff/kutno_edg.toml --release` on that layout ends with SIGNOFF PASS, with nothing pending.
-The power goal of 65 mW is met at 52.60 mW on the workload, against release 1.0's 86.2 mW.
-A second clean run of the same flow wrote the same database at every stage (final database b85a6ec3354e).
-
-Release 1.0, commit c3b79de, stays signed off for its recorded layout (release 1.0 record).
-A clean run of that commit on another machine missed recovery by 0.072 ns on the reset net, which repair had buffered with nothing in the plan to shape it, and a run of the same commit here did not repeat the miss (86.18 mW, setup +0.133 ns, hold +0.051 ns).
+The design is **not signed off**.
+The project signs a design off when one `make signoff` from a clean checkout gives SIGNOFF PASS and every own check passes, and of the releases only release 1.0 (commit c3b79de, release 1.0 record) has met that, although a clean run of its commit on another machine missed recovery by 0.072 ns.
+Release 1.1 (commit 90d638a) passed sign-off's release run, `signoff run signoff/kutno_edg.toml --release`, which leaves DRC with the kit's extra rules out for a block of over 10,000 cells, but its `make signoff` did not end with SIGNOFF PASS: the extra rules' latch-up deck (extra4) ran past sign-off's time-out of 180 minutes.
+Release 1.2 repairs four faults of release 1.1's RTL and needs a new layout (section Release 1.2).
+`signoff/pending` lists DRC with the extra rules until a full run ends on the current layout.
 
 The table gives the figures of release 1.1.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
