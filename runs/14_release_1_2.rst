@@ -112,3 +112,78 @@ Release run, commit bbb8690
      - +0.050
 
 The ECO rounds found nothing to mend, so the final database is the ``5_4_eco`` one (c890c1347b1c).
+
+Sign-off of release 1.2
+-----------------------
+
+On that layout, in the same checkout, ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record -j 4`` passed all 25 of its checks and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 449 s
+   PASS  electrical   19 of 19 items passed, 445 s
+   PASS  clocks       16 of 16 items passed, 549 s
+   PASS  power        4 of 4 items passed, 512 s
+   PASS  ir           2 of 2 items passed, 627 s
+   PASS  mutants      2 of 2 items passed, 823 s
+   SIGNOFF PARTIAL kutno_edg (not signed off): 25 passed; not applicable: frozen, record; not run: lock, drc, lvs, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup, ``func`` slow; ``shift`` slow
+     - +0.354, +6.168 ns
+     - +0.273, +6.015 ns
+   * - Hold, ``func`` fast; ``shift`` fast
+     - +0.048, +0.048 ns
+     - +0.050, +0.050 ns
+   * - Recovery from ``u_core_reset``, slow
+     - +1.945 ns
+     - +1.889 ns
+   * - Power on the workload
+     - 52.60 mW
+     - 52.59 mW (clock 10.51, sequential 22.17, combinational 7.27, SRAMs 12.65)
+   * - Static IR drop
+     - 0.53 mV
+     - 0.556 mV
+   * - Port skew, worst
+     - 0.158 ns
+     - 0.184 ns
+   * - ``clk`` insertion at the slow corner (clock figures), skew
+     - 2.787 to 3.451 ns, 0.664 ns
+     - 2.830 to 3.588 ns, 0.758 ns
+   * - Worst inner clock-tree slew, slow (``clkbuf_1_0_0_u_regs.transfer_clk/A``)
+     - 253.8 ps
+     - 208.8 ps
+   * - Cells, cell area
+     - 60,772, 1,122,687 um2
+     - 61,106, 1,125,951 um2
+   * - Mutants, default draw
+     - 27 of 30, 18 of 20
+     - 26 of 30, 17 of 20
+
+The own checks of ``make signoff`` were run beside it with the same commands on the same database, and all passed: the floorplan check on the final database (40 of 40; lanes 2,767, 2,767 and 2,769 cells in their strips), the bit-slice sites (1,989 of 1,989 within 5 um), the slice paths in both modes (no exception reaches them; worst setup +0.273 ns), the scan shift simulation (9 chains, 10,114 flip-flops, from two random starts and four-state), the four-state simulation, the clock figures in both modes at both corners, ``make views`` with its pin-order check, and the view comparison.
+
+The full sign-off run of ``make signoff`` had passed 27 checks, LVS among them (10 of 10 items), when this was written; its DRC decks had started about 10 minutes after the run, and the run had not ended.
+Its own steps come after it, so the target itself had not ended either.
+
+DRC with the kit's extra rules
+------------------------------
+
+In the release 1.1 record's runs, the extra rules' latch-up deck (extra4, rules LU.c and LU.c1) ran past sign-off's time-out of 180 minutes, so ``make signoff`` of release 1.1 gave no SIGNOFF PASS.
+Sign-off runs that deck flat on one core, and it leaves the kit's SRAMs out as black boxes.
+With ``patience = 3`` in the configuration, ``signoff run signoff/kutno_edg.toml --only drc -j 8`` on release 1.1's layout (final database b85a6ec3354e, rebuilt at 8 threads in a clean checkout of commit 1863c7a) passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9452 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Every deck's marker file was empty; extra0 took about 1 hour 44 minutes and extra4 about 2 hours 33 minutes.
+The same check on release 1.2's layout is part of the full run above, and ``signoff/pending`` lists it until that run has given a verdict.
+
+What was not run: DRC with the extra rules to its end on release 1.2's layout, a ``make signoff`` of release 1.2 to its end, and the seed-2 mutant draw on release 1.2's RTL.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the database of release 1.1 (commit 90d638a, release 1.1 record), where all 25 of those checks passed.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with; it is written by ``signoff run signoff/kutno_edg.toml --only design,bench,coverage,mutants,gatesim,timing,layout,logic --record``, here on the database of release 1.2 (commit bbb8690, release 1.2 record), where all 25 of those checks passed.
 Timing is at the slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and 0.25 ns of setup uncertainty, and hold at the fast corner.
 Until routing, parasitics are estimated from placement, so the figures are estimates.
 A dash means the stage did not produce the figure.
@@ -190,3 +190,39 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations; DRC main rules and LVS pass; the extra rules' deck extra4 ran past sign-off's 180-minute time-out; 52.60 mW
      - 1,122,687
+   * - release 1.1's layout rebuilt (final database b85a6ec3354e), sign-off's DRC alone with ``patience = 3`` (release 1.2 record)
+     - changed at 1ccc9d7
+     - DRC with the kit's extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0 markers on every deck, 9,452 s (extra4 about 2 hours 33 minutes)
+     - 1,122,687
+   * - first clean run of the repaired RTL, commit 83baaf6 (release 1.2 record)
+     - four repairs, clock gates open in reset
+     - stopped in the clock stage: a reset pin behind an inverter
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - second clean run, commit b84e7d4 (release 1.2 record)
+     - gates' reset through a kit NAND cell
+     - routed, GDS; stopped in sign-off
+     - +0.239 (flow)
+     - 0
+     - +0.051 (flow, fast)
+     - 0
+     - die 3,805,753 um2, over the 3,786,827 um2 outline
+     - 1,126,891
+   * - release 1.2, commit bbb8690: outline fixed at the RTL freeze's 401 rows (release 1.2 record)
+     - gates' reset through a kit NAND cell
+     - routed, GDS, sign-off's record groups, own checks, views; full run still in DRC
+     - +0.273 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 router violations; LVS passes; DRC with the extra rules not ended; 52.59 mW
+     - 1,125,951

@@ -6,47 +6,47 @@ Every lane corrects its pixels against a flat-field table held in two 512x64 SRA
 One shared unit maps the edges to 0.1 um through a cubic calibration per camera, and a tracking unit pairs them into shadows, follows up to `STRANDS` strands per camera (2 in this release) from line to line, and sends one record per camera line on a 64-bit AXI4-Stream.
 Configuration and table loads come in over APB on their own clock.
 
-![Placed and routed layout of release 1.1, cells coloured by unit: the three SRAM rows (grey) with each lane's strip below, the camera interfaces (blue) at the west edge, the correction, gradient and fit slices (green, purple, red) around the spine, the queues (orange), and the east column with the calibration (pink), tracking (cyan), record queue (olive) and registers (dark grey); the keep-out is the empty north-east corner](runs/layout_1_1.png)
+![Placed and routed layout of release 1.2, cells coloured by unit: the three SRAM rows (grey) with each lane's strip below, the camera interfaces (blue) at the west edge, the correction, gradient and fit slices (green, purple, red) around the spine, the queues (orange), and the east column with the calibration (pink), tracking (cyan), record queue (olive) and registers (dark grey); the keep-out is the empty north-east corner](runs/layout_1_2.png)
 
 ## Targets and results
 
 The design is **not signed off**.
 The project signs a design off when one `make signoff` from a clean checkout gives SIGNOFF PASS and every own check passes, and of the releases only release 1.0 (commit c3b79de, release 1.0 record) has met that, although a clean run of its commit on another machine missed recovery by 0.072 ns.
 Release 1.1 (commit 90d638a) passed sign-off's release run, `signoff run signoff/kutno_edg.toml --release`, which leaves DRC with the kit's extra rules out for a block of over 10,000 cells, but its `make signoff` did not end with SIGNOFF PASS: the extra rules' latch-up deck (extra4) ran past sign-off's time-out of 180 minutes.
-Release 1.2 repairs four faults of release 1.1's RTL and needs a new layout (section Release 1.2).
+Release 1.2 (commit bbb8690) repairs four faults of release 1.1's RTL on a new layout, where every check of sign-off and every own check that has ended passed, but DRC with the extra rules was still running when this was written (section Release 1.2).
 `signoff/pending` lists DRC with the extra rules until a full run ends on the current layout.
 
-The table gives the figures of release 1.1.
+The table gives the figures of release 1.2.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
 The block is one flat level, so flat timing is the level's own timing: sign-off's figures on the routed block are the flat figures.
 
-| Target | Specification | Measured, release 1.1 | Run |
+| Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns | setup +0.354 ns (sign-off, `func`); `shift` +6.168 ns | release 1.1 record |
-| Hold, fast corner | met | +0.048 ns in `func`, +0.048 ns in `shift` (sign-off) | release 1.1 record |
-| Power on the workload | at most 65 mW (locked goal) | 52.60 mW: clock cells 10.55, flip-flops 21.96, SRAMs 12.65, logic and data buffers 7.42; release 1.0 drew 86.2 mW | release 1.1 record |
-| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | release 1.1 record |
-| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.158 ns (the scan ports, slow corner) | release 1.1 record (sign-off and clock figures) |
-| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.787 to 3.451 ns at the slow corner (skew 0.664 ns over 10,021 registers, over the aim), 1.138 to 1.369 ns at the fast corner; `pclk` 0.664 to 0.690 ns | release 1.1 record, clock figures |
-| Clock-pin slew | 150 ps at the typical corner | passes; 144.8 ps worst at a register at the slow corner, 253.8 ps at one inner pin of the tree (over the plan's own 200 ps) | same |
-| Reset release | recovery and removal met, 1 ns to spare by construction (plan) | from `u_core_reset`: recovery at least +1.945 ns, removal at least +1.670 ns over the slow and fast corners | release 1.1 record |
-| Slew, capacitance, fanout | sign-off | passed (19 of 19 items); the candidate's (commit ba023ae) 602.4 fF at `u_regs.table_low_hold[27]_reg/Q` now has an sg13g2_buf_4 beside the register | release 1.1 record |
+| Core clock, slow corner with OCV | 8.333 ns | setup +0.273 ns (sign-off, `func`); `shift` +6.015 ns | release 1.2 record |
+| Hold, fast corner | met | +0.050 ns in `func` and in `shift` (sign-off) | release 1.2 record |
+| Power on the workload | at most 65 mW (locked goal) | 52.59 mW: clock 10.51, sequential 22.17, combinational 7.27, SRAMs 12.65 (sign-off's groups); release 1.0 drew 86.2 mW | release 1.2 record |
+| Clocks, uncertainty, port budgets, modes | `clk` 8.333 ns, `pclk` 20 ns, 0.25/0.05 ns, cameras 3.3 ns, record stream 4.2 ns, APB 9 ns, `func` and `shift` | sign-off's `sdc`, `constrained` and `exceptions` pass in both modes at every corner | release 1.2 record |
+| Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.184 ns (`clk`, slow corner, 209 port registers) | release 1.2 record |
+| Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.830 to 3.588 ns at the slow corner (skew 0.758 ns over 10,027 registers, over the aim), 1.142 to 1.380 ns at the fast corner; `pclk` 0.687 to 0.708 ns | release 1.2 record, clock figures |
+| Clock-pin slew | 150 ps at the typical corner | passes, 87.2 ps worst (sign-off); at the slow corner 138.0 ps worst at a register and 208.8 ps at one inner pin of the tree (over the plan's own 200 ps) | same |
+| Reset release | recovery and removal met, 1 ns to spare by construction (plan) | recovery at least +1.889 ns (from `u_core_reset`, slow corner); removal at least +0.320 ns over every reset (from `u_apb_reset`, fast corner); removal from `u_core_reset` alone not read out | release 1.2 record |
+| Slew, capacitance, fanout | sign-off | passed (19 of 19 items) | release 1.2 record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
-| Outline | at most 3,786,827 um2 (locked goal), 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (3,786,827 um2, 1.5999:1), core 2,438.40 x 1,515.78 um, 52.30% (51.05% over the whole core); sign-off's goals pass | floorplan check, release 1.1 record |
+| Outline | at most 3,786,827 um2 (locked goal), 1.6:1, 52% starting utilization over the core less the keep-out | die 2,461.44 x 1,538.46 um (3,786,827 um2, 1.5999:1), core 2,438.40 x 1,515.78 um, 52.1% at the floorplan (the outline is the RTL freeze's, section Release 1.2) | floorplan, release 1.2 record |
 | Keep-out | north-east square, a fifth of the height | 307.69 um, grown to 308.16 x 309.96 um on the site and row grid; empty of cells, rows, wires and grid | floorplan check |
 | SRAM halo | clear of the kit's well rules | 2.04 um east and west, 2.415 um north and south, from the kit's rule file and the macro's layout | floorplan |
-| Lane regions | each lane's logic in its strip | every named lane cell in its strip on the final layout (2,650, 2,650 and 2,653), and each camera interface's registers within 150 um of the west edge | release 1.1 record, floorplan check |
+| Lane regions | each lane's logic in its strip | every named lane cell in its strip on the final layout (2,767, 2,767 and 2,769), and each camera interface's registers within 150 um of the west edge | release 1.2 record, floorplan check |
 | Pin edges, layers, order | cameras west, records east, APB and clocks south; team's order | as specified, 253 pins in the order of `flow/kutno_edg/pin_order.txt` | floorplan check, pin table |
-| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk`, 1 on `pclk`), 10,108 flip-flops flushed by the scan shift simulation of the final netlist | release 1.1 record |
+| Scan and clock gating | full scan, clock gates | 9 chains (8 on `clk` of 1,253 to 1,255 flip-flops, 1 on `pclk` of 87), 10,114 flip-flops flushed by the scan shift simulation of the final netlist | release 1.2 record |
 | Four-state | no control output unknown after reset | passes on the final netlist | same |
 | Bit-slice registers | at least 95% within 5 um of their sites on the routed database, no timing exception | 100% of 1,989; no exception reaches them in either mode | same |
-| Cells | about 31,000 placed | 46,952 logic cells after synthesis (sign-off's count, without ABC buffers); 60,772 on the final database, 1,122,687 um2 | release 1.1 record |
-| Static IR drop | 3% per rail | 0.04% (0.53 mV) at 52.60 mW; sign-off's IR check passes | release 1.1 record |
-| Routing, antennas, grid, macros | sign-off | passed | release 1.1 record |
-| Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 27 of 30 and 18 of 20 in control logic on the default draw | release 1.1 record |
-| LVS | no violation | passed (10 of 10 items) | release 1.1 record |
-| DRC | no violation | passed (3 of 3 items) with the main rules in the release run; with the kit's extra rules, every deck but extra4 ended with no marker, and extra4 ran past sign-off's 180-minute time-out (open); density not checked by sign-off | release 1.1 record |
+| Cells | about 31,000 placed | 47,146 logic cells after synthesis (sign-off's count, without ABC buffers); 61,106 on the final database, 1,125,951 um2 | release 1.2 record |
+| Static IR drop | 3% per rail | 0.046% (0.556 mV) at 52.59 mW; sign-off's IR check passes | release 1.2 record |
+| Routing, antennas, grid, macros | sign-off | passed | release 1.2 record |
+| Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 26 of 30 and 17 of 20 in control logic on the default draw | release 1.2 record |
+| LVS | no violation | passed (10 of 10 items) | release 1.2 record |
+| DRC | no violation | open on release 1.2's layout: the full run with the kit's extra rules had not ended when this was written (`signoff/pending`); on release 1.1's layout the same check passed with no marker in 9,452 s; density not checked by sign-off | release 1.2 record |
 
 ## Verification
 
@@ -101,13 +101,12 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 `build/` may be a link to a cache folder.
 A stage reruns when the content of its inputs changes.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 90d638a, and the release 1.1 record in `runs/` gives its runs.
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit built the layout in 1 hour 43 minutes, and every check of sign-off's full run on it passed but DRC with the kit's extra rules, whose deck extra4 runs past sign-off's time-out (open list below); the own checks and the views follow that run in `make signoff`.
-On the same layout, in the same checkout, sign-off's record groups with `--record` passed and `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS.
-A second clean run, of commit 04dc0ff, whose flow is the same file for file, wrote the same database at every stage, and on its layout every own check passed and the views were built and compared; its sign-off full run passed every check but DRC, where extra4 timed out, and `record`, which compared with release 1.0's figures since that checkout's `runs/signoff.csv` was not yet renewed.
-Both ran in checkouts whose paths have 12 characters.
+Release 1.2 is commit bbb8690, and the release 1.2 record in `runs/` gives its runs; later commits change documents, tests and the list of open items only.
+Its layout was built by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit, in 1 hour 22 minutes (final database c890c1347b1c).
+On that layout, in the same checkout, sign-off's record groups with `--record` passed (25 checks) and renewed `runs/signoff.csv`, every own check of `make signoff`, run beside it with the same commands, passed, and the views were built and compared.
+The full sign-off run that `make signoff` started had passed every check that had ended (27 of them, LVS included) when this was written, and DRC with the kit's extra rules was still running.
 
 | Hand-off file, in `build/kutno_edg/views/` | What it holds |
 |---|---|
@@ -122,36 +121,25 @@ To build them, check out the commit and run `make signoff THREADS=8`, or `make v
 The layout repeats exactly at 8 threads in a checkout whose path has 12 characters, as the record's did, since the tree builder follows the addresses of its objects and the path moves them; elsewhere the flow gives a layout of its own.
 *Kutno-EDG integration notes* describe the views, the pins and what the top level provides.
 
-Its RTL differs from release 1.0's in one change, register clock gates (commit 1ccc9d7), and its flow in these, each with its reason in *Kutno-EDG design plan*:
+Its RTL differs from release 1.1's in the four repairs and the clock gates' reset (section Tests of release 1.1's faults, and *Kutno-EDG design plan*, sections Settings banks, Clocks and resets, and Clock gates), and its flow in one change: the outline stays at the RTL freeze's 401 rows, since the repaired RTL is 2,077 um2 larger (section Floorplan).
 
-- register clock gates on about 2,100 flip-flops that hold through the workload (sections RTL freeze and Clock tree and gating)
-- a designed reset tree from `u_core_reset` to the 9,986 reset pins of the `clk` domain, in place of the repair buffers that missed recovery on another machine (section Reset tree)
-- clock trees whose every buffer is the smallest that holds the slew at the slow corner, in place of sg13g2_buf_16 throughout, and the scan ports' registers on the port branches with the camera and record-stream registers (section Clock tree and gating)
-- closure that survives extraction: each mode timed with sign-off's SDC after each extraction, `scan_en`'s own paths untimed, no pin swaps on routed wires, estimates with sign-off's capacitance factors, ECO rounds until +0.1 ns setup and +0.03 ns hold, antenna diodes out of the fanout that the repairs count, and a buffer beside any logic cell or register loaded over 90% of its capacitance limit (section Timing closure)
-- OpenROAD with address-space randomization off and with only the flow's variables in its environment, since the clock tree builder followed both (repeatable-runs record and release 1.1 record)
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Power on the workload (goal at most 65 mW) | 86.2 mW | 52.60 mW | 52.59 mW |
+| Setup, hold (sign-off, `func`) | +0.275 ns, +0.041 ns | +0.354 ns, +0.048 ns | +0.273 ns, +0.050 ns |
+| `clk` insertion at the slow corner, skew | 2.374 to 2.907 ns, 0.533 ns | 2.787 to 3.451 ns, 0.664 ns | 2.830 to 3.588 ns, 0.758 ns |
+| Cells, cell area | 61,479, 1,197,468 um2 | 60,772, 1,122,687 um2 | 61,106, 1,125,951 um2 |
 
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Power on the workload (goal at most 65 mW) | 86.2 mW | 52.60 mW |
-| Setup, hold (sign-off, `func`) | +0.275 ns, +0.041 ns | +0.354 ns, +0.048 ns |
-| Recovery and removal from `u_core_reset` | -0.072 ns recovery on another machine's layout | at least +1.945 ns and +1.670 ns |
-| `clk` insertion at the slow corner, skew | 2.374 to 2.907 ns, 0.533 ns | 2.787 to 3.451 ns, 0.664 ns |
-| Cells, cell area | 61,479, 1,197,468 um2 | 60,772, 1,122,687 um2 |
+Release 1.1 is commit 90d638a (release 1.1 record), and release 1.0 commit c3b79de (release 1.0 record), whose `make signoff` from a clean checkout passed every check, sign-off's full run and each own check, in 4 hours 17 minutes at 8 threads.
 
-Open after release 1.1:
+Open:
 
-- `make signoff` of the release commit does not end with SIGNOFF PASS. In its full run, sign-off runs DRC with the kit's extra rules too (the release run leaves them out for a block of over 10,000 cells), and their deck extra4 had not ended after sign-off's time-out of 180 minutes. In run B that made `drc` an error, with every other deck ended and holding no marker; run A's had not reached the time-out when this was written, and its own checks, which follow its sign-off run, had not run. Sign-off's configuration now triples every time-out (`patience = 3`, commit after the release), and a `make signoff` with it has not been run.
-- The clock's skew at the slow corner is 0.664 ns over 10,021 registers on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 253.8 ps of slew at the slow corner, over the plan's own bound of 200 ps. Its driver, the root buffer of the register file's transfer tree (an sg13g2_buf_4), drives 148 fF to two branches 105 and 190 um away. Every register clock pin is within 150 ps at the slow corner (144.8 ps worst).
+- DRC with the kit's extra rules (`signoff/pending`). On release 1.2's layout the full run's DRC with the extra rules had not ended when this was written, so `make signoff` of the release has not given a verdict. On release 1.1's layout, with `patience = 3` (a time-out of 540 minutes), sign-off's DRC with the extra rules passed in 9,452 s with no marker on any deck, extra4 taking about 2 hours 33 minutes, so the deck now ends within its time-out.
+- The clock's skew at the slow corner is 0.758 ns on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 208.8 ps of slew at the slow corner, over the plan's own bound of 200 ps, and every register clock pin is within 150 ps there (138.0 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
-- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, and the unit tests catch four of them. Seed 2 gives 23 of 30 on release 1.1's RTL, under the 85% that sign-off asks of the default draw.
+- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, and the unit tests catch five of them. Seed 2 gave 23 of 30 on release 1.1's RTL, under the 85% that sign-off asks of the default draw, and has not been run on release 1.2's.
 - Design review row 19: a whole `make signoff` on a layout that misses timing has not been run.
-
-## Release 1.0
-
-Release 1.0 is commit c3b79de, and the release 1.0 record in `runs/` gives its runs.
-`make signoff` from a clean checkout of the commit built the layout and the views and ran every check, sign-off's full run and each own check, and all passed (4 hours 17 minutes at 8 threads); on that layout `signoff run signoff/kutno_edg.toml --release` ends with SIGNOFF PASS.
-Its views are built the same way from its commit.
 
 ## Documents
 
