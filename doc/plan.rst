@@ -387,7 +387,8 @@ With an outline of 1.6 H by H and margins mx and my, the usable area is
   (1.6 H - 2 mx) (H - 2 my) - (H / 5 - mx) (H / 5 - my) = 1.56 H^2 - (1.8 mx + 3 my) H + 3 mx my.
 
 The cell area is an estimate until the first synthesis, and every figure in this section rests on it.
-The floorplan script solves the same equation with the synthesized area.
+The floorplan script solved the same equation with the synthesized area up to the RTL freeze, which fixed the outline at 401 rows, 2,461.44 x 1,538.46 um.
+The script now keeps those rows, so a later RTL change moves the starting utilization (52.1% for release 1.2's RTL) and never the outline.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,7 @@ To build them, check out the commit and run `make signoff THREADS=8`, or `make v
 The layout repeats exactly at 8 threads in a checkout whose path has 12 characters, as the record's did, since the tree builder follows the addresses of its objects and the path moves them; elsewhere the flow gives a layout of its own.
 *Kutno-EDG integration notes* describe the views, the pins and what the top level provides.
 
-Its RTL differs from release 1.1's in the four repairs and the clock gates' reset (section Tests of release 1.1's faults, and *Kutno-EDG design plan*, sections Settings banks, Clocks and resets, and Clock gates), and its flow in one change: the outline stays at the RTL freeze's 401 rows, since the repaired RTL is 2,077 um2 larger (section Floorplan).
+Its RTL differs from release 1.1's in the four repairs and the clock gates' reset (section Tests of release 1.1's faults, and *Kutno-EDG design plan*, sections Settings banks, Clocks and resets, and Clock gates), and its flow in one change: the outline stays at the RTL freeze's 401 rows, since the repaired RTL is 2,077 um2 larger (*Kutno-EDG design plan*, section Outline).
 
 | Figure | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
