@@ -186,4 +186,6 @@ With ``patience = 3`` in the configuration, ``signoff run signoff/kutno_edg.toml
 Every deck's marker file was empty; extra0 took about 1 hour 44 minutes and extra4 about 2 hours 33 minutes.
 The same check on release 1.2's layout is part of the full run above, and ``signoff/pending`` lists it until that run has given a verdict.
 
-What was not run: DRC with the extra rules to its end on release 1.2's layout, a ``make signoff`` of release 1.2 to its end, and the seed-2 mutant draw on release 1.2's RTL.
+``signoff run signoff/kutno_edg.toml --only mutants --seed 2`` on release 1.2's RTL caught 24 of 30 (80%, under the 85% that the default draw must reach) and passed in control logic; its survivors are of the kinds that the README lists, and the new one in the bank target (``lines_in_flight == 2'd1`` stuck at 0) is release 1.1's bank fault, which case ``d`` of the camera registers' unit test catches.
+
+What was not run: DRC with the extra rules to its end on release 1.2's layout, and a ``make signoff`` of release 1.2 to its end.

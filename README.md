@@ -54,7 +54,7 @@ The reference model in `model/` is bit-exact at the record level and has its own
 The testbench in `tb/` compares every record with the model's and has eight runs, 8.4 s together on RTL.
 On the default draw of `signoff`, 26 of 30 mutants over all modules and 17 of 20 in control logic are caught on the RTL of release 1.2 (27 and 18 on release 1.1's, 26 and 18 on release 1.0's), and line and branch coverage are 99.7% and 98.8% (`signoff run --only coverage,mutants` on commit b84e7d4).
 Sign-off judges the default draw.
-On seed 2 release 1.0's RTL gave 25 of 30 (83%), and release 1.1's RTL gives 23 of 30 (76.7%, `signoff run --only mutants --seed 2` on commit 90d638a), both under sign-off's 85%.
+On seed 2 release 1.0's RTL gave 25 of 30 (83%), release 1.1's 23 of 30 (76.7%), and release 1.2's gives 24 of 30 (80%, `signoff run --only mutants --seed 2` on commit 1c8fc4c, whose RTL is the release's), all under sign-off's 85%.
 The testbench and its cases are locked, so a survivor cannot get a new test there, and sign-off's mutation score comes from that testbench alone.
 Each survivor was read against the specification.
 The survivors of the default draw change nothing that a port or a register named by the specification shows, and one of seed 2's does, in a way that the locked testbench never exercises (C3's case match, below).
@@ -62,7 +62,7 @@ Those survivors get unit tests of their own (Verilator, with a scoreboard agains
 The candidate queue's test fills the queue to its depth of 10 and holds it there.
 The camera registers' test writes the staged set in shuffled orders, applies it beside lines in flight at changing rates, and drives every counter step from 0 to 15 and every counter to its stop at 0xFFFF.
 Each test fails on copies of the RTL with the survivor's fault made by `sed`, and the test suite runs them on those copies as bad inputs.
-Seed 2's other survivors are of the kinds in the first rows below (the lane's clock gate held open, and registers loaded before every use left without reset).
+Seed 2's other survivors are of the kinds in the first rows below (a clock gate held open, and registers loaded before every use left without reset, here also `number_event`, which every clock edge of the reset loads with 0).
 
 | Survivor | Why no test shows it |
 |---|---|
@@ -76,6 +76,8 @@ Seed 2's other survivors are of the kinds in the first rows below (the lane's cl
 | C3's case match stuck at 1 in the staged set (seed 2, camera 0) | every accepted write to a staged register then also loads C3, so C3 reads back and is applied wrong whenever another staged register is written after it; the testbench writes each set in register order with C3 last. The camera registers' unit test catches it |
 | bit 3 of the shadow-overflow counter's step inverted in its clock-gate enable (seed 2, camera 2) | a step of exactly 8 is not counted, but a line leaves at most `STRANDS` shadows without a slot (2 here, 6 at most), so no step of 8 reaches the counter in the block. The unit test drives the counter's own input with every step and catches it |
 | waiting token's bank loaded only while no token waits (release 1.2's draw, lane 2) | a token that waits behind another waiting token goes out with the bank of the line before it, but such a line is one beat long and has no edges, so its record comes out the same (the top-level run `lines` passes on a copy with this fault). The peak stage's unit test checks the bank of every pushed token and catches it |
+| the bank-target term `lines_in_flight == 2'd1` stuck at 0 (release 1.2's RTL, seed 2, camera 0) | that is release 1.1's bank fault, which needs a second apply beside a line left from before a disabling apply, and the locked testbench never makes one. Case `d` of the camera registers' unit test catches it |
+| the tracking unit's pending-position gate opened by rising edges too (release 1.2's RTL, seed 2) | the position register then also takes a rising edge's position, but it is read only while a falling edge is pending, and every falling edge loads it again |
 
 ### Tests of release 1.1's faults
 
@@ -138,7 +140,7 @@ Open:
 - The clock's skew at the slow corner is 0.758 ns on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 208.8 ps of slew at the slow corner, over the plan's own bound of 200 ps, and every register clock pin is within 150 ps there (138.0 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
-- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, and the unit tests catch five of them. Seed 2 gave 23 of 30 on release 1.1's RTL, under the 85% that sign-off asks of the default draw, and has not been run on release 1.2's.
+- Sign-off's mutation score comes from the locked testbench alone. Its survivors are listed above, and the unit tests catch six of them. Seed 2 gives 24 of 30 on release 1.2's RTL (23 on release 1.1's), under the 85% that sign-off asks of the default draw.
 - Design review row 19: a whole `make signoff` on a layout that misses timing has not been run.
 
 ## Documents
