@@ -167,8 +167,17 @@ On that layout, in the same checkout, ``signoff run signoff/kutno_edg.toml --onl
 
 The own checks of ``make signoff`` were run beside it with the same commands on the same database, and all passed: the floorplan check on the final database (40 of 40; lanes 2,767, 2,767 and 2,769 cells in their strips), the bit-slice sites (1,989 of 1,989 within 5 um), the slice paths in both modes (no exception reaches them; worst setup +0.273 ns), the scan shift simulation (9 chains, 10,114 flip-flops, from two random starts and four-state), the four-state simulation, the clock figures in both modes at both corners, ``make views`` with its pin-order check, and the view comparison.
 
-The full sign-off run of ``make signoff`` had passed 27 checks, LVS among them (10 of 10 items), when this was written; its DRC decks had started about 10 minutes after the run, and the run had not ended.
-Its own steps come after it, so the target itself had not ended either.
+The full sign-off run of ``make signoff`` passed 28 checks, LVS (10 of 10 items) and the goals among them, and ended SIGNOFF FAIL on DRC:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 8273 s
+         fail pending/run: nothing fails under the pending row kutno_edg:drc:run: remove the row
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL kutno_edg (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every deck's marker file, the extra rules' included, was empty, so the only miss is the pending row that stood for DRC, which is now removed.
+The target's own steps were still running when this was written.
 
 DRC with the kit's extra rules
 ------------------------------
@@ -184,8 +193,8 @@ With ``patience = 3`` in the configuration, ``signoff run signoff/kutno_edg.toml
          note: density was not checked
 
 Every deck's marker file was empty; extra0 took about 1 hour 44 minutes and extra4 about 2 hours 33 minutes.
-The same check on release 1.2's layout is part of the full run above, and ``signoff/pending`` lists it until that run has given a verdict.
+On release 1.2's layout the full run's DRC with the extra rules took 8,273 s and found no marker.
 
 ``signoff run signoff/kutno_edg.toml --only mutants --seed 2`` on release 1.2's RTL caught 24 of 30 (80%, under the 85% that the default draw must reach) and passed in control logic; its survivors are of the kinds that the README lists, and the new one in the bank target (``lines_in_flight == 2'd1`` stuck at 0) is release 1.1's bank fault, which case ``d`` of the camera registers' unit test catches.
 
-What was not run: DRC with the extra rules to its end on release 1.2's layout, and a ``make signoff`` of release 1.2 to its end.
+What was not run: a ``make signoff`` of the commit without the pending row.

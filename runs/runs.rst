@@ -219,10 +219,10 @@ A dash means the stage did not produce the figure.
      - 1,126,891
    * - release 1.2, commit bbb8690: outline fixed at the RTL freeze's 401 rows (release 1.2 record)
      - gates' reset through a kit NAND cell
-     - routed, GDS, sign-off's record groups, own checks, views; full run still in DRC
+     - routed, GDS, sign-off's full run (SIGNOFF FAIL on a stale pending row only), own checks, views
      - +0.273 (sign-off)
      - 0
      - +0.050 (sign-off, fast)
      - 0
-     - 0 router violations; LVS passes; DRC with the extra rules not ended; 52.59 mW
+     - 0 router violations; LVS passes; no DRC marker with the extra rules (8,273 s); 52.59 mW
      - 1,125,951

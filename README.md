@@ -13,8 +13,8 @@ Configuration and table loads come in over APB on their own clock.
 The design is **not signed off**.
 The project signs a design off when one `make signoff` from a clean checkout gives SIGNOFF PASS and every own check passes, and of the releases only release 1.0 (commit c3b79de, release 1.0 record) has met that, although a clean run of its commit on another machine missed recovery by 0.072 ns.
 Release 1.1 (commit 90d638a) passed sign-off's release run, `signoff run signoff/kutno_edg.toml --release`, which leaves DRC with the kit's extra rules out for a block of over 10,000 cells, but its `make signoff` did not end with SIGNOFF PASS: the extra rules' latch-up deck (extra4) ran past sign-off's time-out of 180 minutes.
-Release 1.2 (commit bbb8690) repairs four faults of release 1.1's RTL on a new layout, where every check of sign-off and every own check that has ended passed, but DRC with the extra rules was still running when this was written (section Release 1.2).
-`signoff/pending` lists DRC with the extra rules until a full run ends on the current layout.
+Release 1.2 (commit bbb8690) repairs four faults of release 1.1's RTL on a new layout. Its `make signoff` passed every check of sign-off's full run, DRC with the kit's extra rules included, and every own check run beside it, but the full run ended SIGNOFF FAIL on its own pending row for DRC, under which nothing failed (section Release 1.2).
+The row is removed, and a `make signoff` of the current commit has not been run to its end.
 
 The table gives the figures of release 1.2.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
@@ -46,7 +46,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Routing, antennas, grid, macros | sign-off | passed | release 1.2 record |
 | Structure, crossings, equivalence, RTL comparison, gate-level simulation, mutants | sign-off | passed; mutants 26 of 30 and 17 of 20 in control logic on the default draw | release 1.2 record |
 | LVS | no violation | passed (10 of 10 items) | release 1.2 record |
-| DRC | no violation | open on release 1.2's layout: the full run with the kit's extra rules had not ended when this was written (`signoff/pending`); on release 1.1's layout the same check passed with no marker in 9,452 s; density not checked by sign-off | release 1.2 record |
+| DRC | no violation | no marker on any deck of the main and the extra rules (8,273 s in the full run of `make signoff`); the check itself failed only on the stale pending row; density not checked by sign-off | release 1.2 record |
 
 ## Verification
 
@@ -108,7 +108,7 @@ A stage reruns when the content of its inputs changes.
 Release 1.2 is commit bbb8690, and the release 1.2 record in `runs/` gives its runs; later commits change documents, tests and the list of open items only.
 Its layout was built by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit, in 1 hour 22 minutes (final database c890c1347b1c).
 On that layout, in the same checkout, sign-off's record groups with `--record` passed (25 checks) and renewed `runs/signoff.csv`, every own check of `make signoff`, run beside it with the same commands, passed, and the views were built and compared.
-The full sign-off run that `make signoff` started had passed every check that had ended (27 of them, LVS included) when this was written, and DRC with the kit's extra rules was still running.
+The full sign-off run that `make signoff` started passed 28 checks, LVS and the goals among them, and DRC found no marker with the kit's extra rules; the run ended SIGNOFF FAIL because `signoff/pending` still held a row for DRC, under which nothing failed.
 
 | Hand-off file, in `build/kutno_edg/views/` | What it holds |
 |---|---|
@@ -136,7 +136,7 @@ Release 1.1 is commit 90d638a (release 1.1 record), and release 1.0 commit c3b79
 
 Open:
 
-- DRC with the kit's extra rules (`signoff/pending`). On release 1.2's layout the full run's DRC with the extra rules had not ended when this was written, so `make signoff` of the release has not given a verdict. On release 1.1's layout, with `patience = 3` (a time-out of 540 minutes), sign-off's DRC with the extra rules passed in 9,452 s with no marker on any deck, extra4 taking about 2 hours 33 minutes, so the deck now ends within its time-out.
+- `make signoff` of the current commit has not been run to its end. Release 1.2's run passed every check but ended SIGNOFF FAIL on the stale pending row, which is now removed, so the design is not signed off.
 - The clock's skew at the slow corner is 0.758 ns on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 208.8 ps of slew at the slow corner, over the plan's own bound of 200 ps, and every register clock pin is within 150 ps there (138.0 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
