@@ -280,7 +280,7 @@ For a line that is not a line error:
 For a line error the tracks are left as they were, the header's shadow count and lost-slot mask are 0, and every slot beat reports empty with width 0 and centre 0.
 While a camera's active enable is 0 and it has no line in flight, its slots are empty.
 
-Example, with GATE = 500: tracks at 10000, 20000, 30000 and 40000 in slots 0 to 3, and shadows with centres 10000, 20000, 30000 and 45000.
+Example, with ``STRANDS`` = 4 and GATE = 500: tracks at 10000, 20000, 30000 and 40000 in slots 0 to 3, and shadows with centres 10000, 20000, 30000 and 45000.
 The first three continue in slots 0 to 2, the track at 40000 is lost, and the shadow at 45000 takes slot 3 as new.
 The header's lost-slot mask is 1000 (binary), and the beat of slot 3 says new.
 
@@ -367,7 +367,7 @@ Registers
 
 All registers are in the core domain and are reached over APB.
 A transfer crosses to ``clk`` and back.
-At the rated clocks it takes 6 to 8 ``pclk`` cycles, counted from its setup phase to the cycle in which ``apb_pready`` is high, both included, and a ``TABLE_DATA_LO`` read 8 to 10 and a ``TABLE_DATA_HI`` write 7 to 10.
+At the rated clocks it takes 6 to 8 ``pclk`` cycles, counted from its setup phase to the cycle in which ``apb_pready`` is high, both included, and an allowed ``TABLE_DATA_LO`` read 8 to 11 and an allowed ``TABLE_DATA_HI`` write 7 to 10.
 The longer figures apply to a transfer that starts as soon as the previous one has ended.
 Bits [1:0] of the address are ignored, and bits not listed read as 0 and are ignored on write.
 

@@ -207,7 +207,7 @@ An APB transfer reaches the core through one four-phase handshake.
 ``u_apb`` holds the address, direction and write data in bundle registers, then raises the request.
 ``u_regs`` synchronizes the request, loads the bundle, performs the access, holds the read data and error, and raises the acknowledge.
 ``u_apb`` synchronizes the acknowledge, ends the transfer with ``apb_pready`` and drops the request, and it takes no new transfer until the acknowledge has fallen.
-A transfer takes 6 to 8 ``pclk`` cycles at the rated clocks, and a table access up to 10, since a ``TABLE_DATA_LO`` read waits for the word and a ``TABLE_DATA_HI`` write for the SRAM's write edge.
+A transfer takes 6 to 8 ``pclk`` cycles at the rated clocks, and an allowed table access up to 11, since a ``TABLE_DATA_LO`` read waits for the word and a ``TABLE_DATA_HI`` write for the SRAM's write edge.
 
 Only the request, the acknowledge and the resets pass through synchronizers.
 The bundles are read only while their synchronized control is high, so they are stable when read.
