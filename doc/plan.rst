@@ -1140,7 +1140,8 @@ On the routed layout of the release 1.1 work run, with sign-off's parasitics, th
 The tree has 1,447 cells for 9,986 sinks, and its worst slew on the placement estimate is 0.325 ns at the slow corner.
 On the layout of the release 1.1 candidate (commit ba023ae, release 1.1 record) the worst recovery slack from ``u_core_reset`` is +1.938 ns at the slow corner and +5.584 ns at the fast one, and the worst removal slack +4.258 ns and +1.670 ns.
 On the layout of release 1.1 (commit 90d638a, release 1.1 record) they are +1.945 ns and +5.586 ns for recovery and +4.256 ns and +1.670 ns for removal, so every path keeps more than 1 ns at both corners.
-On the layout of release 1.2 (commit bbb8690, release 1.2 record) the tree has 9,878 sinks, 138 of them the clock gates' reset inputs, and sign-off's worst recovery slack from ``u_core_reset`` is +1.889 ns at the slow corner and +5.633 ns at the fast one; its worst removal slack over every reset is +0.320 ns, from ``u_apb_reset``, and the removal from ``u_core_reset`` alone was not read out.
+On the layout of release 1.2 (commit bbb8690, release 1.2 record) the tree has 9,878 sinks, 138 of them the clock gates' reset inputs, and sign-off's worst recovery slack from ``u_core_reset`` is +1.889 ns at the slow corner and +5.633 ns at the fast one; its worst removal slack over every reset is +0.320 ns, from ``u_apb_reset``.
+The project's read-out ``scripts/reset_figures.tcl``, on the same database with sign-off's parasitics, finds the same recovery slack, and from ``u_core_reset`` a worst removal slack of +3.375 ns at the slow corner and +1.405 ns at the fast one over its 9,740 asynchronous register pins, so every path keeps more than 1 ns at both corners.
 
 Scan
 ----

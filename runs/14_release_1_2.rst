@@ -143,6 +143,9 @@ On that layout, in the same checkout, ``signoff run signoff/kutno_edg.toml --onl
    * - Recovery from ``u_core_reset``, slow
      - +1.945 ns
      - +1.889 ns
+   * - Removal from ``u_core_reset``, fast
+     - +1.670 ns
+     - +1.405 ns (reset read-out, below)
    * - Power on the workload
      - 52.60 mW
      - 52.59 mW (clock 10.51, sequential 22.17, combinational 7.27, SRAMs 12.65)
@@ -196,5 +199,26 @@ Every deck's marker file was empty; extra0 took about 1 hour 44 minutes and extr
 On release 1.2's layout the full run's DRC with the extra rules took 8,273 s and found no marker.
 
 ``signoff run signoff/kutno_edg.toml --only mutants --seed 2`` on release 1.2's RTL caught 24 of 30 (80%, under the 85% that the default draw must reach) and passed in control logic; its survivors are of the kinds that the README lists, and the new one in the bank target (``lines_in_flight == 2'd1`` stuck at 0) is release 1.1's bank fault, which case ``d`` of the camera registers' unit test catches.
+
+Reset read-out
+--------------
+
+``scripts/reset_figures.tcl`` reads, from the second stage of each reset synchronizer, the asynchronous register pins that it reaches and their worst recovery and removal slack.
+On release 1.2's final database (c890c1347b1c) with sign-off's parasitics of the full run, in mode ``func``:
+
+.. code-block:: text
+
+   slow_1p08V_125C
+   synchronizer             pins    recovery ns     removal ns
+   u_core_reset             9740         +1.889         +3.375
+   u_apb_reset                40        +17.649         +0.913
+
+   fast_1p32V_m40C
+   synchronizer             pins    recovery ns     removal ns
+   u_core_reset             9740         +5.633         +1.405
+   u_apb_reset                40        +18.935         +0.320
+
+The recovery slack from ``u_core_reset`` and the worst removal slack (+0.320 ns, from ``u_apb_reset``) equal sign-off's.
+The first version of the script also listed ``u_core_state_pclk`` and failed on it, since that synchronizer resets no register; it is no longer listed.
 
 What was not run: a ``make signoff`` of the commit without the pending row.

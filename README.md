@@ -29,7 +29,7 @@ The block is one flat level, so flat timing is the level's own timing: sign-off'
 | Port skew | port registers within 0.5 ns of their mean | passes at every corner; worst 0.184 ns (`clk`, slow corner, 209 port registers) | release 1.2 record |
 | Clock insertion delay and skew | aim of about 3 ns and 0.5 ns | `clk` 2.830 to 3.588 ns at the slow corner (skew 0.758 ns over 10,027 registers, over the aim), 1.142 to 1.380 ns at the fast corner; `pclk` 0.687 to 0.708 ns | release 1.2 record, clock figures |
 | Clock-pin slew | 150 ps at the typical corner | passes, 87.2 ps worst (sign-off); at the slow corner 138.0 ps worst at a register and 208.8 ps at one inner pin of the tree (over the plan's own 200 ps) | same |
-| Reset release | recovery and removal met, 1 ns to spare by construction (plan) | recovery at least +1.889 ns (from `u_core_reset`, slow corner); removal at least +0.320 ns over every reset (from `u_apb_reset`, fast corner); removal from `u_core_reset` alone not read out | release 1.2 record |
+| Reset release | recovery and removal met, 1 ns to spare by construction (plan) | from `u_core_reset` (9,740 pins): recovery at least +1.889 ns (slow corner), removal at least +1.405 ns (fast corner); from `u_apb_reset` (40 pins): removal at least +0.320 ns (fast corner), sign-off's worst over every reset | release 1.2 record, reset read-out |
 | Slew, capacitance, fanout | sign-off | passed (19 of 19 items) | release 1.2 record |
 | Throughput | 6.0 pixels per cycle | 6.0 | testbench run `workload` |
 | Latency | at most 48 cycles | 39 cycles, three cameras ending a line in the same cycle among the cases | testbench run `latency` |
@@ -99,6 +99,7 @@ The project needs the installed sign-off command `signoff` (its checks are the p
 | `make signoff` | everything from a clean build folder to GDS, then `signoff run` with every check and the project's own checks (floorplan and scan targets, bit-slice sites, scan shift simulation, four-state simulation, timing exceptions on the bit-slice registers, clock figures in each mode at the slow and fast corners), then the hand-off views and their comparison with the block; every step runs, and the target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, stand-alone SDC of each mode), then the pin table checked against the team's pin order |
 | `make model` | the reference model's tests |
+| `scripts/reset_figures.tcl` | a read-out, run by hand with `MODE`, `CORNER`, `DATABASE` and `SPEF` set: the asynchronous register pins that each reset synchronizer reaches, and their worst recovery and removal slack |
 
 `build/` may be a link to a cache folder.
 A stage reruns when the content of its inputs changes.
