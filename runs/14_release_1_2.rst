@@ -221,4 +221,31 @@ On release 1.2's final database (c890c1347b1c) with sign-off's parasitics of the
 The recovery slack from ``u_core_reset`` and the worst removal slack (+0.320 ns, from ``u_apb_reset``) equal sign-off's.
 The first version of the script also listed ``u_core_state_pclk`` and failed on it, since that synchronizer resets no register; it is no longer listed.
 
-What was not run: a ``make signoff`` of the commit without the pending row.
+Sign-off of commit 0b1ad9b
+--------------------------
+
+Commit 0b1ad9b removed the pending row for DRC and changed documents; its RTL, constraints, flow and sign-off configuration are release 1.2's.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, in a clean clone of that commit whose path has 12 characters and with an empty build folder, built the layout in 1 hour 43 minutes (a CI run of 4 threads shared the machine for its first 20 minutes).
+Every stage printed the figures of release 1.2's run, and the final database is the same file (c890c1347b1c).
+Its full sign-off run, with every check, passed:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 946 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 1048 s
+   PASS  drc          3 of 3 items passed, 11336 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kutno_edg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that it wrote to ``runs/signoff.csv`` equal the committed ones, so the file is unchanged.
+The deck extra4 alone ran 3 hours 2 minutes, by its files' times, while the whole DRC check took 8,273 s (2 hours 18 minutes) in release 1.2's run on the same layout; a tool's time-out with ``patience = 3`` is 540 minutes.
+Every own step of the target then passed on that database: the floorplan check with scan, the bit-slice sites (1,989 of 1,989 within 5 um), the slice paths in both modes (no exception reaches them), the scan shift simulation (9 chains, 10,114 flip-flops), the four-state simulation, the clock figures in both modes at both corners (``clk`` 2.830 to 3.588 ns at the slow corner, skew 0.758 ns; worst inner slew 208.8 ps at ``clkbuf_1_0_0_u_regs.transfer_clk/A``), ``make views`` with its pin-order check, and the view comparison.
+``make signoff`` exited 0 after 5 hours 9 minutes.
+So the design is signed off at commit 0b1ad9b under the project's rule.
+

@@ -226,3 +226,12 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 router violations; LVS passes; no DRC marker with the extra rules (8,273 s); 52.59 mW
      - 1,125,951
+   * - ``make signoff`` of commit 0b1ad9b, release 1.2's design without the pending row (release 1.2 record)
+     - gates' reset through a kit NAND cell
+     - routed, GDS, sign-off's full run (SIGNOFF PASS), own checks, views
+     - +0.273 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - the same final database as release 1.2's; no DRC marker with the extra rules (11,336 s); LVS passes
+     - 1,125,951

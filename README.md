@@ -10,11 +10,14 @@ Configuration and table loads come in over APB on their own clock.
 
 ## Targets and results
 
-The design is **not signed off**.
-The project signs a design off when one `make signoff` from a clean checkout gives SIGNOFF PASS and every own check passes, and of the releases only release 1.0 (commit c3b79de, release 1.0 record) has met that, although a clean run of its commit on another machine missed recovery by 0.072 ns.
+The design is **signed off**.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` of commit 0b1ad9b, from a clean checkout, ended its full sign-off run with SIGNOFF PASS (29 checks passed, DRC with the kit's extra rules and LVS among them), and every own check of the target passed; the target exited 0 after 5 hours 9 minutes (release 1.2 record, section Sign-off of commit 0b1ad9b).
+Commit 0b1ad9b holds release 1.2's design: it differs from release 1.2's commit bbb8690 only in documents and in the removal of a stale pending row, and its flow rebuilt release 1.2's final database bit for bit (c890c1347b1c), so every figure below is that layout's.
+Later commits change documents and add a read-out script only.
+The project signs a design off when one `make signoff` from a clean checkout gives SIGNOFF PASS and every own check passes.
+Of the earlier commits only release 1.0's (commit c3b79de, release 1.0 record) met that, although a clean run of its commit on another machine missed recovery by 0.072 ns.
 Release 1.1 (commit 90d638a) passed sign-off's release run, `signoff run signoff/kutno_edg.toml --release`, which leaves DRC with the kit's extra rules out for a block of over 10,000 cells, but its `make signoff` did not end with SIGNOFF PASS: the extra rules' latch-up deck (extra4) ran past sign-off's time-out of 180 minutes.
-Release 1.2 (commit bbb8690) repairs four faults of release 1.1's RTL on a new layout. Its `make signoff` passed every check of sign-off's full run, DRC with the kit's extra rules included, and every own check run beside it, but the full run ended SIGNOFF FAIL on its own pending row for DRC, under which nothing failed (section Release 1.2).
-The row is removed, and a `make signoff` of the current commit has not been run to its end.
+Release 1.2's own `make signoff` (commit bbb8690) passed every check, but its full run ended SIGNOFF FAIL on its pending row for DRC, under which nothing failed.
 
 The table gives the figures of release 1.2.
 Each figure names the run that made it, and the run records are in [runs/](runs/runs.rst).
@@ -106,10 +109,11 @@ A stage reruns when the content of its inputs changes.
 
 ## Release 1.2
 
-Release 1.2 is commit bbb8690, and the release 1.2 record in `runs/` gives its runs; later commits change documents, tests and the list of open items only.
+Release 1.2 is commit bbb8690, and the release 1.2 record in `runs/` gives its runs; later commits change documents, tests and the list of open items only, and add a read-out script.
 Its layout was built by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of the commit, in 1 hour 22 minutes (final database c890c1347b1c).
 On that layout, in the same checkout, sign-off's record groups with `--record` passed (25 checks) and renewed `runs/signoff.csv`, every own check of `make signoff`, run beside it with the same commands, passed, and the views were built and compared.
 The full sign-off run that `make signoff` started passed 28 checks, LVS and the goals among them, and DRC found no marker with the kit's extra rules; the run ended SIGNOFF FAIL because `signoff/pending` still held a row for DRC, under which nothing failed.
+With that row removed, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of commit 0b1ad9b, in a clean checkout whose path also has 12 characters, rebuilt the same final database in 1 hour 43 minutes, and its full sign-off run ended SIGNOFF PASS with 29 checks passed (DRC 11,336 s); its own checks and views passed as well.
 
 | Hand-off file, in `build/kutno_edg/views/` | What it holds |
 |---|---|
@@ -137,7 +141,6 @@ Release 1.1 is commit 90d638a (release 1.1 record), and release 1.0 commit c3b79
 
 Open:
 
-- `make signoff` of the current commit has not been run to its end. Release 1.2's run passed every check but ended SIGNOFF FAIL on the stale pending row, which is now removed, so the design is not signed off.
 - The clock's skew at the slow corner is 0.758 ns on sign-off's parasitics, over the aim of 0.5 ns. One inner pin of the `clk` tree, `clkbuf_1_0_0_u_regs.transfer_clk/A`, sees 208.8 ps of slew at the slow corner, over the plan's own bound of 200 ps, and every register clock pin is within 150 ps there (138.0 ps worst).
 - The flow repeats exactly only in a checkout whose path has the same length, at the same thread count: with address-space randomization off, the clock tree builder still follows the addresses of its objects, and the path moves them.
 - The diodes are renumbered after the round's extraction was written, so a few nets are timed in the round without a diode's pin (STA-1651 warnings).
